@@ -248,9 +248,12 @@ Block lock
 Each receive lane keeps the previous chunk, a slip offset k (0 to 65) and the
 lock state of IEEE 802.3 Clause 82 (section 82.2.11). The candidate block of a
 chunk is bits k to k+65 of the 132-bit word {current chunk, previous chunk},
-where the previous chunk takes bits 0 to 65. Its sync header is its bits 1:0.
-The header is valid when it is ``01`` or ``10``; bit 0 of the block is the
-first bit received.
+where the previous chunk takes bits 0 to 65. Bit 0 of the block is the first
+bit received, and its sync header is bits 0 and 1. Sync headers are written in
+transmission order, as in IEEE 802.3: a data block has header ``01`` (bit 0 is
+0, bit 1 is 1) and a control block ``10`` (bit 0 is 1, bit 1 is 0). As a
+two-bit value {bit 1, bit 0} data is 2'b10 and control 2'b01. A header is
+valid when it is data or control, and invalid when both bits are equal.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +278,10 @@ or not. Candidate blocks of a lane that is not locked go no further.
 Alignment
 ~~~~~~~~~
 
-An alignment marker (AM) is a block with sync header ``10`` whose payload bytes
+An alignment marker (AM) is a control block (header ``10``) whose payload bytes
 0, 1, 2, 4, 5 and 6 equal M0, M1, M2 and their complements for one PCS lane
-(tables below). Payload byte n is block bits 8n+2 to 8n+9. Byte 3 carries BIP3
+(tables below). Payload byte n is block bits 8n+2 to 8n+9, with bit 8n+2 its
+least significant bit, and payload bit i is block bit i+2. Byte 3 carries BIP3
 and byte 7 its complement, which the marker match ignores.
 
 100GBASE-R markers (M0, M1, M2), from IEEE 802.3 Table 82-2:
@@ -420,10 +424,13 @@ cycle. Sync headers are not scrambled. Its state restarts when the deskew
 leaves the aligned state, and the first 58 descrambled bits after a restart are
 not trusted (the first block of the stream after a restart is not decoded).
 
-The decoder checks two blocks a cycle. A block is errored when its sync header
+The decoder checks two blocks a cycle. Byte 0 of a control block's payload is
+its block type. A block is errored when its sync header
 is ``00`` or ``11``, when a control block has a type other than 0x1E, 0x78,
 0x4B, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF, or when a 0x1E block
-holds a control character other than idle (0x00) or error (0x1E). Each errored
+holds a control character other than idle (0x00) or error (0x1E). The eight
+7-bit control characters of a 0x1E block are payload bits 8+7m to 14+7m
+(m = 0 to 7). Each errored
 block adds one to ``ERRORED_BLOCKS``, each decoded block one to ``BLOCKS``.
 
 BER monitor. Every block with an invalid sync header adds one to
@@ -439,7 +446,9 @@ Frames
 
 A frame starts at a start block (type 0x78, whose seven bytes are the preamble
 and SFD), takes all bytes of the following data blocks and ends with a
-terminate block (types 0x87 to 0xFF), which adds its 0 to 7 data bytes. Its
+terminate block (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF with 0 to 7
+data bytes in payload bytes 1 to n), which adds those bytes. Frame bytes are
+taken in stream order, payload byte 0 first in a data block. Its
 length L counts destination address to FCS, and saturates at 65535. A frame is
 aborted when an errored block, a control block other than a terminate, or a
 new start comes before its terminate; an aborted frame counts only as one

@@ -1,0 +1,183 @@
+Escanaba-PMON bus plan
+======================
+
+About 1,330 tap bits arrive on the short south edge in the cluster's byte
+interleaved order, which no floorplan matches, and must reach slices up to four
+rows away. The channels cannot carry them, so the upper slices' lanes feed
+through the lower slices, and one slice layout serves every row. This page
+lists every bus with its stations, layers and feedthrough ports.
+
+Rows and slots
+--------------
+
+Rows 1 to 4 hold clients 0 to 3 from south to north. The west column holds the
+RX slices (R0), the east column the TX slices (MY). Each slice edge is cut into
+four slots of 28.5 um. In the slice's own frame slot 0 is at the west end, so
+in the mirrored east column slot 0 is at the east end, and in both columns
+slot 3 is next to the centre channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - South edge
+     - North edge
+   * - 0
+     - ``tap_in[166:0]`` (own lane)
+     - ``ft_out[166:0]`` (lane 0)
+   * - 1
+     - ``ft_in[166:0]`` (lane 0)
+     - ``ft_out[333:167]`` (lane 1)
+   * - 2
+     - ``ft_in[333:167]`` (lane 1)
+     - ``ft_out[500:334]`` (lane 2)
+   * - 3
+     - ``ft_in[500:334]`` (lane 2), ``reg_req_out``, ``reg_rsp_in``
+     - ``reg_req_in``, ``reg_rsp_out``
+
+North slot j stands directly above south slot j, so the pins of stacked slices
+line up straight across the 12 um channel. Feedthrough lane j enters at south
+slot j+1 and leaves at north slot j: every lane moves one slot towards the
+west (towards the outer edge) inside the slice, on M4 and M6.
+
+Tap lanes
+---------
+
+Each of the eight tap lanes is 167 bits: the 166-bit tap word and the tick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Station
+     - Place
+   * - 0
+     - south-edge register, one per tap port
+     - south region, under the port's interleaved pins
+   * - 1
+     - crossing register, where the tick joins as bit 166
+     - south region, under the lane's column slot
+   * - 2
+     - launch register
+     - top of the south region, under the column
+   * - 3
+     - slice input register
+     - inside the slice, behind ``tap_in``
+
+Between cycles 0 and 1 the bytes cross from the interleaved edge order to
+their column slots. About 660 wires cross the centre line, on M4 (horizontal)
+and M6 (horizontal), about 37 um of the south region's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane (client)
+     - Launch drives
+     - Row 1 port
+     - Row 2 port
+     - Row 3 port
+     - Row 4 port
+   * - client 0
+     - row 1 ``tap_in``
+     - ``tap_in``
+     - 
+     - 
+     - 
+   * - client 1
+     - row 1 ``ft_in`` lane 0
+     - ``ft_in`` lane 0 to ``ft_out`` lane 0
+     - ``tap_in``
+     - 
+     - 
+   * - client 2
+     - row 1 ``ft_in`` lane 1
+     - ``ft_in`` lane 1 to ``ft_out`` lane 1
+     - ``ft_in`` lane 0 to ``ft_out`` lane 0
+     - ``tap_in``
+     - 
+   * - client 3
+     - row 1 ``ft_in`` lane 2
+     - ``ft_in`` lane 2 to ``ft_out`` lane 2
+     - ``ft_in`` lane 1 to ``ft_out`` lane 1
+     - ``ft_in`` lane 0 to ``ft_out`` lane 0
+     - ``tap_in``
+
+The top ties the unused ``ft_in`` lanes low (row 2 lane 2, row 3 lanes 1 and
+2, row 4 all three) and leaves the unused ``ft_out`` lanes open.
+
+Inside a slice a lane runs vertically on M5, and on M3 away from the memories.
+Over a memory M5 is the only free vertical layer, and it also carries the
+straps that reach the memory's supply, so strap positions over each memory are
+reserved first. About 152 lanes cross the counter memories on 696 M5 tracks
+(22%).
+
+The row 4 hop is the longest: about 500 um from the launch register, at about
+150 um and 100 to 120 ps a slice. The slice's first budgets, taken at the mean
+clock arrival, are in signoff/pmon_slice.toml:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Derivation
+   * - ``tap_in``
+     - input 500 ps
+     - launch clock-to-output 50 ps, top wiring 50 ps, three lower slices at
+       120 ps and three channels at 10 ps
+   * - ``ft_in`` to ``ft_out``
+     - 120 ps inside the slice
+     - input 360 ps (arrival at row 3), output 382 ps
+   * - ``reg_req_in``, ``reg_rsp_in``
+     - input 300 ps
+     - a flop in the neighbour one channel away
+   * - ``reg_req_out``, ``reg_rsp_out``
+     - output 300 ps
+     - registered at both ends
+   * - ``alarm_out``
+     - output 450 ps
+     - down the centre channel to the alarm station
+
+Tick
+----
+
+``pm_tick`` enters at the north edge and is registered there. It runs down the
+centre channel (about 550 um, M7) through two pipeline registers and joins
+every tap lane at the crossing register in the same cycle, so all eight slices
+see the same tick in the same cycle and both directions of a client cut at the
+same block. The top passes no tick until eight cycles after its own core reset
+ends.
+
+Alarms
+------
+
+Each slice drives ``alarm_out`` from flops on its centre side. The alarms run
+down the centre channel on M6 and M7 in one cycle to the alarm station in the
+south region, then to the south-edge register that drives ``alarm_<dir><n>``
+at the east end of the south edge: at most three cycles in all.
+
+Register chain
+--------------
+
+Each column has a chain. The readout master in the north region drives
+``reg_req_in`` of the row 4 slice; each slice registers the request and passes
+it south on ``reg_req_out`` (47 bits). Responses (83 bits) climb back: each
+slice registers the OR of its own response and ``reg_rsp_in``. The chain pins
+sit in slot 3 on both edges, next to the centre channel, and cross each 12 um
+row channel straight.
+
+Scan
+----
+
+Four chains a slice enter and leave on the centre side (``scan_in[3:0]``,
+``scan_out[3:0]``) and run to the north edge along the centre channel on M7.
+The top's own four chains stay in the north and south regions. ``scan_en``
+reaches every slice through a buffer tree.
+
+Clock and reset
+---------------
+
+``clk_core`` enters at the south edge centre and climbs the centre channel on
+M7 to the slices' centre-side clock pins. ``rst_core_n`` runs beside it to
+every slice, which synchronizes it itself. ``clk_fab`` and ``rst_fab_n`` enter
+at the north edge and stay in the north region.
