@@ -129,11 +129,22 @@ clock arrival, are in signoff/pmon_slice.toml:
      - 120 ps inside the slice
      - input 360 ps (arrival at row 3), output 382 ps
    * - ``reg_req_in``, ``reg_rsp_in``
-     - input 300 ps
-     - a flop in the neighbour one channel away
+     - input 440 ps
+     - a flop in the neighbour one channel away; input and output budgets
+       together must cover the period plus the 10 ps channel
    * - ``reg_req_out``, ``reg_rsp_out``
-     - output 300 ps
+     - output 440 ps
      - registered at both ends
+   * - ``scan_in``, ``scan_out``
+     - input and output 4 ns in scan shift
+     - 10 ns shift clock; the row 1 chain ends run about 500 um to the north
+       edge
+   * - ``rst_core_n``
+     - bounded delay, no hold check
+     - asynchronous into the slice's own reset synchronizer
+   * - ``slice_id``, ``scan_mode``, ``scan_en``
+     - static in each mode
+     - tied at the top, or held by case analysis
    * - ``alarm_out``
      - output 450 ps
      - down the centre channel to the alarm station
@@ -152,7 +163,7 @@ Alarms
 ------
 
 Each slice drives ``alarm_out`` from flops on its centre side. The alarms run
-down the centre channel on M6 and M7 in one cycle to the alarm station in the
+down the centre channel on M7 in one cycle (M6 is horizontal) to the alarm station in the
 south region, then to the south-edge register that drives ``alarm_<dir><n>``
 at the east end of the south edge: at most three cycles in all.
 

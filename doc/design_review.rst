@@ -78,3 +78,101 @@ serious finding is covered by a named testbench run or flow run.
      - Lanes run vertically on M5 (M3 away from the memories) and shift on
        M4 and M6; strap positions over each memory are reserved first.
      - slice placement run, recorded in runs/
+
+Review of the specification
+---------------------------
+
+The specification and the plan as written for the RTL (new counting scheme,
+deskew write queues, resets of one domain, live readout) were reviewed again in
+the same way, by a reviewer given only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The round-half rule "any block of a half other than the previous
+       round's" flips back to the old half one round after a tick whenever
+       the skew is two blocks or more, because early lanes still hold
+       old-half blocks.
+     - serious
+     - A round takes the newer half when it holds both; after a switch the
+       stream cannot switch again until a round carries only the new half.
+     - bench run ``test=skew_tick``; deskew unit bench
+   * - S2
+     - A reset of one domain can make a toggle handshake see a request edge:
+       a core reset replays the last request (a ``CTRL`` write), and a fabric
+       reset during a frozen read lets the old answer complete the first new
+       read when the sequence bits match.
+     - serious
+     - The fabric reset level is synchronized into the core domain, and the
+       readout master discards the answer of a request already on a chain and
+       takes no new request until then; the core side comes out of reset in
+       step with the fabric's request state.
+     - bench runs ``test=core_reset`` (read ``CTRL`` after the reset) and
+       ``test=fabric_reset``
+   * - S3
+     - A lane restart (spacing violation, mode change, ``ENABLE`` low) is
+       undone by block-lock write-backs still in the pipeline, so a lane can
+       read locked again at once, or count lock losses that the specification
+       says are not counted.
+     - serious
+     - A write-back whose lane restarted after its read is dropped.
+     - bench run ``test=lock_loss``; block lock unit bench
+   * - S4
+     - The slice needs about 8,800 flops by its own storage, not 6,500, so
+       114 x 122 um is over 46%; memory inputs need about two hold buffers
+       each, not 400 in all.
+     - serious
+     - The outline is derived from the first synthesis and placement.
+     - first synthesis and placement of the slice, recorded in runs/
+   * - S5
+     - Sixteen entries a lane do not hold 180 ns of skew once chunk
+       quantization (up to 14.2 cycles), slot arbitration and the read
+       latency (about 14 cycles) are added: about 226 cycles arrive against
+       about 216 tolerated.
+     - serious
+     - Eighteen entries a lane at 100G (90 of each memory's 128 words), 259
+       cycles, and 36 at 40G.
+     - deskew unit bench at 180 ns with quantized arrivals; bench run
+       ``test=skew_tick``
+   * - S6
+     - With two counter banks a pending register can wait 256 cycles if
+       readout took one cycle in two, and the drain then needs 526 cycles
+       against the 512-cycle guard.
+     - serious
+     - Readout takes at most one cycle in ten (one request on a chain, a
+       round trip of ten cycles or more), so a two-bank wait is at most 141
+       cycles and the drain 411. Four banks are built.
+     - pending-register sizing in the plan; event router unit bench
+   * - S7
+     - Register chain budgets of 300 ps in and out let both slices use 562 ps,
+       1,134 ps in all against 862.
+     - minor
+     - 440 ps in and out, so that the two budgets cover the period and the
+       channel.
+     - sign-off port budgets; flat timing (not run yet)
+   * - S8
+     - The memories' 218 ps clock-to-output is a typical figure, so memory
+       paths at the slow corner are optimistic.
+     - minor
+     - Memory figures are marked as estimates, and the 10% derate on their
+       typical view is applied in every corner.
+     - sign-off timing notes
+   * - S9
+     - The alarms were planned on M6 down the centre channel, but M6 is
+       horizontal.
+     - minor
+     - Alarms run on M7.
+     - top global routing (not run yet)
+   * - S10
+     - Scan, reset, ``slice_id``, ``scan_en`` and ``scan_mode`` had no
+       budget.
+     - minor
+     - Budgets or case analysis for each, with reasons.
+     - early sign-off in CI

@@ -406,14 +406,19 @@ chunks 14.4 cycles apart on average at 100G) and in any order, the queues never
 overflow; a tap that sends more than one chunk a cycle to one memory for
 several cycles can overflow them.
 
-The deskew tolerates 16 blocks of skew at 100G (230 cycles at the line rate,
-covering the 180 ns that Clause 80 allows) and 32 at 40G.
+A lane's entry is freed only after its whole round has been read, and the read
+takes about 13 cycles, so the deskew tolerates 16 block periods less about 13
+cycles of skew at 100G: 217 cycles (193 ns) at the line rate, covering the 180
+ns that Clause 80 allows. At 40G it tolerates 32 block periods less about 6
+cycles.
 
 Every block carries the half that was active when it entered the deskew. A
-round is tagged with the half of its latest-arriving block: when any block of
-the round carries a half other than the previous round's, the whole round takes
-that half. The stream switches half once, at one round boundary, and both
-directions of a client switch at the same block.
+round is tagged with the half of its latest-arriving block. Blocks arrive in
+time order, so a round that holds blocks of both halves takes the newer one.
+The stream switches half once, at the first round that holds a block of the new
+half; later rounds that still hold blocks of the old half (from early lanes)
+keep the new half. This relies on at most one tick in a skew window, which the
+drain guard ensures. Both directions of a client switch at the same block.
 
 Descrambler and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,9 +767,11 @@ Top registers and AHB
 
 The AHB-Lite slave accepts 32-bit single transfers (``ahb_hsize`` = 2) of any
 burst type; ``ahb_hburst`` and ``ahb_hprot`` are ignored. Any other size, an
-unmapped address, and a write to the counter window end with the two-cycle
-ERROR response. Accesses to the top's own registers and writes to read-only
-registers complete in one cycle with OKAY (writes ignored). An access that
+unmapped address (``ahb_haddr[1:0]`` not zero, or a counter number of 128 or
+more), and a write to the counter window end with the two-cycle ERROR response.
+Accesses to the top's own registers complete in one cycle with OKAY, and writes
+to its read-only registers are ignored. A write to a read-only slice register
+goes over the chain like any slice access and is ignored there. An access that
 needs the core holds ``ahb_hreadyout`` low until its answer returns.
 
 .. list-table::
@@ -849,7 +856,9 @@ Resets of one domain
      - The AHB slave and the fabric side of the handshake reset. The readout
        master keeps a request that is already on a chain, takes its answer
        and discards it, and accepts no new request until then. The core
-       domain keeps counting.
+       domain keeps counting. A transfer in its data phase when the reset
+       starts is held with ``ahb_hreadyout`` low and carried out again from the
+       start after the reset, so a write in flight can take effect twice.
    * - AHB transfer during a fabric reset or in the first cycle after it
      - The address phase is captured even while the slave's logic is in
        reset; the data phase holds ``ahb_hreadyout`` low until the reset has

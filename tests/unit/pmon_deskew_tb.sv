@@ -1,0 +1,488 @@
+// Deskew smoke testbench
+
+module pmon_deskew_tb;
+
+  localparam int LANES = 20;
+  localparam int MAX_ROUNDS = 8192;
+  // marker period in blocks, shortened from 16384 to keep realignment quick
+  localparam int SPACING = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic restart = 1'b0;
+  logic mode_40g = 1'b0;
+  logic [1:0] in_valid = 2'b00;
+  logic [1:0][4:0] in_pcs_lane = '0;
+  logic [1:0][65:0] in_block = '0;
+  logic [1:0] in_marker = 2'b00;
+  logic in_half = 1'b0;
+  logic lanes_ready = 1'b0;
+  logic lane_lost = 1'b0;
+  logic out_valid;
+  logic [1:0][1:0] out_header;
+  logic [1:0][63:0] out_payload;
+  logic out_half;
+  logic aligned;
+  logic alignment_loss;
+  logic deskew_overflow;
+  logic stream_restart;
+
+  always #1 clk = !clk;
+
+  pmon_deskew dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .mode_40g       (mode_40g),
+    .scan_en        (1'b0),
+    .in_valid       (in_valid),
+    .in_pcs_lane    (in_pcs_lane),
+    .in_block       (in_block),
+    .in_marker      (in_marker),
+    .in_half        (in_half),
+    .lanes_ready    (lanes_ready),
+    .lane_lost      (lane_lost),
+    .out_valid      (out_valid),
+    .out_header     (out_header),
+    .out_payload    (out_payload),
+    .out_half       (out_half),
+    .aligned        (aligned),
+    .alignment_loss (alignment_loss),
+    .deskew_overflow(deskew_overflow),
+    .stream_restart (stream_restart)
+  );
+
+  // block contents
+  function automatic logic [31:0] mix(input int lane, input int index);
+    logic [31:0] x;
+    x = 32'(lane + 1) * 32'h9E3779B1 ^ 32'(index) * 32'h85EBCA77;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B3C6D;
+    return x ^ (x >> 12);
+  endfunction
+
+  function automatic int data_index(input int block);
+    return block - block / SPACING - 1;
+  endfunction
+
+  function automatic logic [1:0] header_of(input int lane, input int index);
+    return 2'(mix(lane, index) >> 7);
+  endfunction
+
+  // stream generator
+  int lane_count = LANES;
+  int period_x10 = 144;
+  int skew [LANES];
+  int next_block [LANES];
+  longint next_time_x10 [LANES];
+  bit dropped [LANES];
+  bit generating = 1'b0;
+  bit half = 1'b0;
+  longint cycle = 0;
+  int pending_lane [$];
+  int pending_block [$];
+  int burst_cycles = 0;
+  int burst_step = 0;
+  int arrival_cycle [LANES][MAX_ROUNDS];
+  bit arrival_half [LANES][MAX_ROUNDS];
+
+  task automatic present(input int slot, input int lane, input int block);
+    int index;
+    in_pcs_lane[slot] <= 5'(lane);
+    if (block % SPACING == 0) begin
+      in_marker[slot] <= 1'b1;
+      in_block[slot] <= {64'hFFFF_0000_AAAA_5555 ^ 64'(lane), 2'b10};
+    end
+    else begin
+      index = data_index(block);
+      in_marker[slot] <= 1'b0;
+      in_block[slot] <= {8'(lane), 24'(index), mix(lane, index), header_of(lane, index)};
+      if (index < MAX_ROUNDS) begin
+        arrival_cycle[lane][index] = int'(cycle);
+        arrival_half[lane][index] = half;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int lane0;
+    int block0;
+    cycle <= cycle + 1;
+    in_valid <= 2'b00;
+    in_half <= half;
+
+    // collect the blocks due this cycle
+    if (generating) begin
+      for (int p = 0; p < lane_count; p++) begin
+        if (next_time_x10[p] <= cycle * 10) begin
+          if (!dropped[p]) begin
+            pending_lane.push_back(p);
+            pending_block.push_back(next_block[p]);
+          end
+          next_block[p]++;
+          next_time_x10[p] += longint'(period_x10);
+        end
+      end
+    end
+
+    // Burst two blocks a cycle into memory 0, which no tap at the line rate does.
+    if (burst_cycles > 0) begin
+      burst_cycles <= burst_cycles - 1;
+      burst_step <= burst_step + 1;
+      in_valid <= 2'b11;
+      in_marker <= 2'b00;
+      in_pcs_lane[0] <= 5'(4 * ((2 * burst_step) % 5));
+      in_pcs_lane[1] <= 5'(4 * ((2 * burst_step + 1) % 5));
+      in_block <= '0;
+    end
+    else if (pending_lane.size() > 0) begin
+      lane0 = pending_lane.pop_front();
+      block0 = pending_block.pop_front();
+      present(0, lane0, block0);
+      in_valid[0] <= 1'b1;
+      if (pending_lane.size() > 0 && pending_lane[0] != lane0) begin
+        present(1, pending_lane.pop_front(), pending_block.pop_front());
+        in_valid[1] <= 1'b1;
+      end
+    end
+  end
+
+  // output checker
+  int errors = 0;
+  int expected_pair = 0;
+  int expected_round = 0;
+  int expected_first = -1;
+  bit new_stream = 1'b1;
+  int rounds_seen = 0;
+  int pairs_seen = 0;
+  int loss_count = 0;
+  int overflow_count = 0;
+  int restart_count = 0;
+  int half_switches = 0;
+  bit last_half = 1'b0;
+  bit restart_seen = 1'b0;
+  bit half_known = 1'b0;
+
+  function automatic bit round_half(input int index);
+    int latest;
+    bit result;
+    latest = -1;
+    result = 1'b0;
+    for (int p = 0; p < lane_count; p++) begin
+      if (arrival_cycle[p][index] > latest) begin
+        latest = arrival_cycle[p][index];
+        result = arrival_half[p][index];
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    int lane_got;
+    int index_got;
+    if (rst_n) begin
+      if (stream_restart && !restart_seen) begin
+        restart_count++;
+      end
+      if (stream_restart) begin
+        new_stream = 1'b1;
+        expected_pair = 0;
+        half_known = 1'b0;
+      end
+      restart_seen = stream_restart;
+      if (alignment_loss) begin
+        loss_count++;
+      end
+      if (deskew_overflow) begin
+        overflow_count++;
+      end
+      if (out_valid) begin
+        pairs_seen++;
+        for (int s = 0; s < 2; s++) begin
+          lane_got = int'(out_payload[s][63:56]);
+          index_got = int'(out_payload[s][55:32]);
+          if (s == 0 && expected_pair == 0 && new_stream) begin
+            expected_round = index_got;
+            new_stream = 1'b0;
+            if (expected_first >= 0 && index_got != expected_first) begin
+              fail($sformatf("first round %0d, expected %0d", index_got, expected_first));
+            end
+          end
+          if (lane_got != 2 * expected_pair + s || index_got != expected_round) begin
+            fail($sformatf("slot %0d carries lane %0d block %0d, expected lane %0d block %0d",
+                           s, lane_got, index_got, 2 * expected_pair + s, expected_round));
+          end
+          else if (out_payload[s][31:0] != mix(lane_got, index_got) || out_header[s] != header_of(lane_got, index_got)) begin
+            fail($sformatf("lane %0d block %0d has a wrong payload or header", lane_got, index_got));
+          end
+        end
+        if (expected_round < MAX_ROUNDS && out_half != round_half(expected_round)) begin
+          fail($sformatf("round %0d tagged with half %0d, its latest block has %0d",
+                         expected_round, out_half, round_half(expected_round)));
+        end
+        if (half_known && out_half != last_half) begin
+          half_switches++;
+        end
+        half_known = 1'b1;
+        last_half = out_half;
+        expected_pair++;
+        if (expected_pair == lane_count / 2) begin
+          expected_pair = 0;
+          expected_round++;
+          rounds_seen++;
+        end
+      end
+    end
+  end
+
+  // scenario helpers
+  task automatic start_stream(input int lanes, input int period, input int skews [LANES]);
+    @(posedge clk);
+    generating = 1'b0;
+    pending_lane.delete();
+    pending_block.delete();
+    lane_count = lanes;
+    period_x10 = period;
+    for (int p = 0; p < LANES; p++) begin
+      skew[p] = skews[p];
+      next_block[p] = 0;
+      next_time_x10[p] = (cycle + 20 + longint'(skews[p])) * 10;
+      dropped[p] = 1'b0;
+      for (int r = 0; r < MAX_ROUNDS; r++) begin
+        arrival_cycle[p][r] = 0;
+      end
+    end
+    expected_first = 0;
+    new_stream = 1'b1;
+    expected_pair = 0;
+    half_known = 1'b0;
+    generating = 1'b1;
+  endtask
+
+  task automatic pulse_restart();
+    @(posedge clk);
+    restart <= 1'b1;
+    @(posedge clk);
+    restart <= 1'b0;
+  endtask
+
+  task automatic wait_aligned(input int limit, input string phase);
+    int waited;
+    waited = 0;
+    while (!aligned && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!aligned) begin
+      fail($sformatf("%s: not aligned after %0d cycles", phase, limit));
+    end
+    else begin
+      $display("  aligned after %0d cycles", waited);
+    end
+  endtask
+
+  task automatic wait_rounds(input int rounds, input int limit);
+    int target;
+    int waited;
+    target = rounds_seen + rounds;
+    waited = 0;
+    while (rounds_seen < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rounds_seen < target) begin
+      fail($sformatf("only %0d of %0d rounds after %0d cycles", rounds - (target - rounds_seen), rounds, limit));
+    end
+  endtask
+
+  task automatic expect_counts(input string phase, input int losses, input int overflows);
+    if (loss_count != losses || overflow_count != overflows) begin
+      fail($sformatf("%s: %0d alignment losses and %0d overflows, expected %0d and %0d",
+                     phase, loss_count, overflow_count, losses, overflows));
+    end
+  endtask
+
+  // scenarios
+  initial begin
+    int skews [LANES];
+    int start_pairs;
+    int start_cycle;
+    int restarts_before;
+
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    lanes_ready <= 1'b1;
+
+    // align 20 lanes with up to 180 ns of skew
+    $display("100G: 20 lanes, skew up to 202 cycles, tick mid-stream");
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = (p * 83 + 41) % 190;
+    end
+    skews[13] = 202;
+    skews[6] = 0;
+    start_stream(20, 144, skews);
+    wait_aligned(4000, "100G");
+    wait_rounds(40, 4000);
+    $display("  tick at cycle %0d", cycle);
+    half = !half;
+    wait_rounds(80, 4000);
+    $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
+    if (half_switches != 1) begin
+      fail($sformatf("stream switched half %0d times", half_switches));
+    end
+    expect_counts("100G", 0, 0);
+
+    // lose a lane
+    $display("100G: lane lost");
+    restarts_before = restart_count;
+    @(posedge clk);
+    lane_lost <= 1'b1;
+    @(posedge clk);
+    lane_lost <= 1'b0;
+    repeat (4) @(posedge clk);
+    if (aligned || restart_count != restarts_before + 1) begin
+      fail("lane loss did not leave the aligned state with one stream restart");
+    end
+    expected_first = -1;
+    wait_aligned(6000, "lane lost");
+    wait_rounds(30, 3000);
+    expect_counts("lane lost", 1, 0);
+
+    // starve one lane until the others overflow their buffers
+    $display("100G: lane 7 stops, buffers overflow");
+    dropped[7] = 1'b1;
+    repeat (400) @(posedge clk);
+    if (aligned) begin
+      fail("buffer overflow did not leave the aligned state");
+    end
+    dropped[7] = 1'b0;
+    expect_counts("buffer overflow", 2, 0);
+    wait_aligned(6000, "after buffer overflow");
+    wait_rounds(30, 3000);
+
+    // overfill the write queue of memory 0
+    $display("100G: write queue overflow");
+    @(posedge clk);
+    burst_step <= 0;
+    burst_cycles <= 6;
+    repeat (10) @(posedge clk);
+    expect_counts("queue overflow", 3, 1);
+    if (aligned) begin
+      fail("queue overflow did not leave the aligned state");
+    end
+    wait_aligned(6000, "after queue overflow");
+    wait_rounds(30, 3000);
+
+    // restart without counting
+    $display("100G: restart");
+    restarts_before = restart_count;
+    pulse_restart();
+    repeat (4) @(posedge clk);
+    if (aligned || restart_count != restarts_before + 1) begin
+      fail("restart did not clear the deskew with one stream restart");
+    end
+    wait_aligned(6000, "after restart");
+    wait_rounds(30, 3000);
+    expect_counts("restart", 3, 1);
+
+    // skew beyond the buffer never aligns and counts nothing
+    $display("100G: 300 cycles of skew");
+    pulse_restart();
+    skews[13] = 300;
+    start_stream(20, 144, skews);
+    for (int c = 0; c < 4000; c++) begin
+      @(posedge clk);
+      if (aligned || out_valid) begin
+        fail("300 cycles of skew aligned");
+        break;
+      end
+    end
+    expect_counts("excess skew", 3, 1);
+
+    // Make lane 0 the last of every round and fourth in its write queue, so the round must wait for the queue.
+    $display("100G: latest lane behind a full write queue");
+    pulse_restart();
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = (p * 7) % 100;
+    end
+    skews[4] = 150;
+    skews[8] = 150;
+    skews[12] = 150;
+    skews[16] = 150;
+    skews[0] = 151;
+    start_stream(20, 144, skews);
+    wait_aligned(3000, "queued lane");
+    wait_rounds(60, 3000);
+    expect_counts("queued lane", 3, 1);
+
+    // 40G with four lanes
+    $display("40G: 4 lanes, skew up to 200 cycles, tick mid-stream");
+    @(posedge clk);
+    mode_40g <= 1'b1;
+    restart <= 1'b1;
+    @(posedge clk);
+    restart <= 1'b0;
+    half_switches = 0;
+    skews[0] = 120;
+    skews[1] = 0;
+    skews[2] = 200;
+    skews[3] = 57;
+    start_stream(4, 72, skews);
+    wait_aligned(3000, "40G");
+    wait_rounds(100, 3000);
+    $display("  tick at cycle %0d", cycle);
+    half = !half;
+    wait_rounds(100, 3000);
+    $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
+    if (half_switches != 1) begin
+      fail($sformatf("stream switched half %0d times", half_switches));
+    end
+    expect_counts("40G", 3, 1);
+
+    // two blocks every cycle
+    $display("100G: sustained two blocks a cycle");
+    @(posedge clk);
+    mode_40g <= 1'b0;
+    restart <= 1'b1;
+    @(posedge clk);
+    restart <= 1'b0;
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = p / 2 + 3 * (p % 3);
+    end
+    start_stream(20, 100, skews);
+    wait_aligned(3000, "sustained");
+    wait_rounds(20, 1000);
+    start_pairs = pairs_seen;
+    start_cycle = int'(cycle);
+    wait_rounds(200, 3000);
+    $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
+    if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
+      fail("the deskew does not keep up with two blocks a cycle");
+    end
+    expect_counts("sustained", 3, 1);
+
+    if (errors == 0) begin
+      $display("PASS pmon_deskew_tb: %0d rounds checked", rounds_seen);
+    end
+    else begin
+      $display("FAIL pmon_deskew_tb: %0d errors", errors);
+      $fatal(1, "deskew smoke test failed");
+    end
+    $finish;
+  end
+
+  // stop a hung run
+  initial begin
+    #2000000;
+    $display("FAIL pmon_deskew_tb: timeout");
+    $fatal(1, "timeout");
+  end
+
+endmodule
