@@ -1,0 +1,46 @@
+# Top settings
+
+set design pmon_top
+set netlist [flow_env FLOW_NETLIST build/synth/pmon_top/synth.v]
+set sdc_file [flow_env FLOW_SDC constraints/pmon_top.sdc]
+
+# Slice views
+set slice_dir [flow_env FLOW_SLICE_DIR build/flow/pmon_slice/abstract]
+set extra_lef [list $slice_dir/pmon_slice.lef]
+foreach corner {SS FF} {
+  set extra_liberty($corner) [list $slice_dir/pmon_slice_$corner.lib]
+}
+
+# Floorplan
+set channel_width 12.0
+set south_region 50.0
+set north_region 30.0
+set slice_halo 0.54
+
+# Pins
+set edge_pin_layer M5
+set edge_margin 2.0
+set centre_gap 6.0
+set north_pins {ahb_* pm_tick clk_fab rst_fab_n scan_en scan_mode scan_in* scan_out*}
+
+# Power grid
+set rail_pitch 0.54
+set m5_strap_pitch 5.4
+set m6_m7_cut_pitch 0.078
+set m8_strap_pitch 10.8
+set m9_strap_pitch 10.8
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_chain_ports {32 33 34 35}
+set sync_first_stage *.stage1*
+
+# Placement
+set place_density 0.55
+set max_slvt_share 0.35
+set setup_margin 0.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9

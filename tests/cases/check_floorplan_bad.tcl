@@ -1,0 +1,57 @@
+# Bad layouts for the floorplan check
+
+source [file dirname [info script]]/../../flow/lib/common.tcl
+source $flow_dir/$block/setup.tcl
+file mkdir $out_dir/check_bad
+flow_read_lef
+read_def $out_dir/4_detail_place.def
+set block_db [ord::get_db_block]
+
+# Shift the pin shapes of a port
+proc shift_pin {name distance} {
+  set block_db [ord::get_db_block]
+  set shift [expr {int($distance * [$block_db getDbUnitsPerMicron])}]
+  foreach pin [[$block_db findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      lassign $corners x0 y0 x1 y1
+      odb::dbBox_create $pin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+    }
+  }
+}
+
+# Move one feedthrough pin out of its slot
+puts "case: pin"
+shift_pin "ft_out\[0\]" 30.0
+write_def $out_dir/check_bad/pin.def
+shift_pin "ft_out\[0\]" -30.0
+
+# Turn one deskew memory so that its pins face its neighbour
+puts "case: macro"
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match [lindex $deskew_macros 1] [$inst getName]] && [$inst getOrient] eq "R0"} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setLocation $x $y
+    write_def $out_dir/check_bad/macro.def
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    break
+  }
+}
+
+# Break one scan chain in the middle
+puts "case: chain"
+set count 0
+foreach inst [$block_db getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [incr count] == 1000} {
+    [$inst findITerm SI] disconnect
+    write_def $out_dir/check_bad/chain.def
+    break
+  }
+}
