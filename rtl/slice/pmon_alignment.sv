@@ -55,8 +55,8 @@ module pmon_alignment
     {8'h90, 8'h76, 8'h47}, {8'hF0, 8'hC4, 8'hE6}, {8'hC5, 8'h65, 8'h9B}, {8'hA2, 8'h79, 8'h3D}
   };
 
-  // Sync header of a marker, as the value of block bits 1:0
-  localparam logic [1:0] MARKER_HEADER = 2'b10;
+  // Control header as {bit 1, bit 0}
+  localparam logic [1:0] MARKER_HEADER = 2'b01;
 
   logic flush;
 

@@ -117,7 +117,7 @@ module pmon_alignment_tb;
     logic [23:0] m;
     logic [65:0] block;
     m = mode_40g ? marker_40g[pcs] : marker_100g[pcs];
-    block[1:0] = 2'b10;
+    block[1:0] = 2'b01;
     block[9:2] = m[23:16];
     block[17:10] = m[15:8];
     block[25:18] = m[7:0];
