@@ -153,7 +153,7 @@ Slice ports
      - in, out
      - scan, four chains
 
-The slice has one parameter, ``COUNTER_BANKS`` (2 or 4, default 4), set in the
+The slice has one parameter, ``COUNTER_BANKS`` (2 or 4, default 2), set in the
 package ``pmon_pkg``. The top never overrides it.
 
 Slice identity
@@ -374,10 +374,10 @@ Deskew
 ~~~~~~
 
 The deskew aligns the PCS lanes on their markers and reorders them. It holds
-16 blocks a lane at 100G and 32 at 40G in four two-port 128x64 memories,
+18 blocks a lane at 100G and 36 at 40G in four two-port 128x64 memories,
 payload only; sync headers and half tags stay in flops. PCS lane p uses memory
-p mod 4 at 100G (words 16(p div 4) to 16(p div 4)+15) and memory p at 40G
-(words 0 to 31). Each memory has a write queue of four entries, because both
+p mod 4 at 100G (words 18(p div 4) to 18(p div 4)+17) and memory p at 40G
+(words 0 to 35). Each memory has a write queue of four entries, because both
 slots can carry lanes of one memory.
 
 .. list-table::
@@ -407,9 +407,11 @@ overflow; a tap that sends more than one chunk a cycle to one memory for
 several cycles can overflow them.
 
 A lane's entry is freed only after its whole round has been read, and the read
-takes about 13 cycles, so the deskew tolerates 16 block periods less about 13
-cycles of skew at 100G: 217 cycles (193 ns) at the line rate, covering the 180
-ns that Clause 80 allows. At 40G it tolerates 32 block periods less about 6
+takes about 13 cycles, so the deskew tolerates 18 block periods less about 13
+cycles of skew at 100G: 246 cycles (219 ns) at the line rate. That covers the
+180 ns (202.5 cycles) that Clause 80 allows, plus up to 14.2 cycles by which a
+lane's block can complete late inside its chunk and about 10 cycles of
+bunched chunk arrivals. At 40G it tolerates 36 block periods less about 6
 cycles.
 
 Every block carries the half that was active when it entered the deskew. A
@@ -443,7 +445,9 @@ BER monitor. Every block with an invalid sync header adds one to
 blocks (781250 after reset, which is 500 us at 100G and 1.25 ms at 40G as
 Clause 82 section 82.2.18 asks). High BER is set when the window count reaches
 ``BER_THRESH`` (97 after reset) and cleared at the end of a window that saw
-fewer. Each rise of high BER counts one ``HI_BER_EVENTS``. The monitor restarts,
+fewer. The window count is compared with the register as it stands, so a new
+``BER_WINDOW`` applies to the window in progress. Each rise of high BER counts
+one ``HI_BER_EVENTS``. The monitor restarts,
 with high BER clear, when the deskew leaves the aligned state.
 
 Frames

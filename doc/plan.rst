@@ -26,7 +26,7 @@ Levels and partitions
        monitor, frame parser and CRC-32, FEC statistics, event router,
        counter banks, register chain node, feedthrough lanes
      - 26,000
-     - four 128x64 (deskew), four 64x64 (counters)
+     - four 128x64 (deskew), two 128x64 (counters)
    * - ``pmon_top``
      - tap stations, tick distribution, alarm return, AHB-Lite slave,
        readout handshake, register chain masters, reset synchronizers
@@ -67,28 +67,31 @@ Counting without loss
 The tap cannot stall, so every event must be absorbed. Each counter has one
 pending-update register per half that sums all events of a cycle for it. Each
 bank takes one pending register a cycle, round robin, so a pending register
-waits at most one round of the bank's 64 words, plus one cycle in two taken by
-readout. The register widths follow from the largest addend rate over that
-wait:
+waits at most one round of the bank's 128 words, plus the cycles taken by
+readout. A chain carries one request at a time and a round trip takes ten
+cycles or more, so readout takes at most one cycle in ten and the wait is at
+most 141 cycles. The register widths are sized for a wait of 260 cycles, as if
+readout took every other cycle. They follow from the largest addend rate over
+that wait:
 
 .. list-table::
    :header-rows: 1
 
    * - Events
      - Largest addend a cycle
-     - Over 128 cycles
+     - Over 260 cycles
    * - blocks, errored blocks, sync header errors, framing errors
      - 2
-     - 256
+     - 520
    * - frames and frame classes (one frame ends a cycle at most)
      - 1
-     - 128
+     - 260
    * - octets (a frame's length at its end, 16 bytes a cycle on average)
      - 65,535 once, then 16 a cycle
      - below 2^17
    * - FEC symbols, BIP-8 errors
      - 15, 16
-     - below 2^11
+     - below 2^13
 
 Halves and the drain guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,10 +100,12 @@ The halves swap on the tick. Events before the deskew take the half at their
 arrival; events after it take the half of their deskew round, and a round
 takes the half of its latest-arriving block, so the stream switches once, at
 one round boundary, in both directions of a client. The old half still takes
-late updates for the deskew wait (at most 16 blocks of 14.4 cycles, 230
-cycles), the pipeline (about 40 cycles) and the pending registers (at most 128
-cycles), 398 cycles in all. The drain guard is 512 cycles, which leaves 114
-cycles of margin, and a tick that comes sooner is ignored.
+late updates for the deskew wait (at most 18 blocks of 14.4 cycles, 259
+cycles), the pipeline (about 40 cycles) and the pending registers (at most 141
+cycles), 440 cycles in all. The drain guard is 512 cycles, which leaves 72
+cycles of margin, and a tick that comes sooner is ignored. Four counter banks
+would wait at most 77 cycles, but two banks come nearer the planned slice
+size (section Levels and partitions).
 
 Floorplan
 ---------

@@ -2,8 +2,8 @@
 
 package pmon_pkg;
 
-  // counter banks: 4 (64x64 memories) or 2 (128x64 memories)
-  localparam int COUNTER_BANKS = 4;
+  // counter banks: 2 (128x64 memories) or 4 (64x64 memories)
+  localparam int COUNTER_BANKS = 2;
   localparam int COUNTERS = 128;
   localparam int COUNTERS_PER_BANK = COUNTERS / COUNTER_BANKS;
   localparam int BANK_WORDS = 2 * COUNTERS_PER_BANK;

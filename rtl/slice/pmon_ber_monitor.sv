@@ -12,15 +12,14 @@ module pmon_ber_monitor (
   output logic        hi_ber_event
 );
 
-  logic [19:0] remaining_q;
+  logic [19:0] counted_q;
   logic [9:0]  errors_q;
 
-  // Treat an empty window as one block so that the down counter always ends
+  // Treat an empty window as one block. The count is compared with the live
+  // register, so a new window length applies to the window in progress.
   logic [19:0] window;
-  logic [19:0] window_less_one;
 
   assign window = (ber_window == 20'd0) ? 20'd1 : ber_window;
-  assign window_less_one = window - 20'd1;
 
   // Order the valid blocks of the cycle
   logic       two_blocks;
@@ -34,11 +33,11 @@ module pmon_ber_monitor (
   assign second_error = sh_error[1];
 
   // Start from a cleared state on restart
-  logic [19:0] remaining;
+  logic [19:0] counted;
   logic [9:0]  errors;
   logic        high;
 
-  assign remaining = restart ? window : remaining_q;
+  assign counted = restart ? 20'd0 : counted_q;
   assign errors = restart ? 10'd0 : errors_q;
   assign high = restart ? 1'b0 : hi_ber;
 
@@ -46,8 +45,13 @@ module pmon_ber_monitor (
   logic first_end;
   logic second_end;
 
-  assign first_end = remaining == 20'd1;
-  assign second_end = first_end ? (window == 20'd1) : (remaining == 20'd2);
+  logic [20:0] first_count;
+  logic [20:0] second_count;
+
+  assign first_count = {1'b0, counted} + 21'd1;
+  assign second_count = {1'b0, counted} + 21'd2;
+  assign first_end = first_count >= {1'b0, window};
+  assign second_end = first_end ? (window == 20'd1) : (second_count >= {1'b0, window});
 
   // Count errors with saturation
   logic [10:0] first_sum;
@@ -67,13 +71,13 @@ module pmon_ber_monitor (
   assign second_reached = second_errors >= ber_thresh;
 
   // Step through the blocks in stream order
-  logic [19:0] remaining_next;
+  logic [19:0] counted_next;
   logic [9:0]  errors_next;
   logic        high_next;
   logic        rise;
 
   always_comb begin
-    remaining_next = remaining;
+    counted_next = counted;
     errors_next = errors;
     high_next = high;
     rise = 1'b0;
@@ -89,18 +93,18 @@ module pmon_ber_monitor (
         if (second_end && !second_reached) high_next = 1'b0;
 
         if (second_end) begin
-          remaining_next = window;
+          counted_next = 20'd0;
           errors_next = 10'd0;
         end else begin
-          remaining_next = first_end ? window_less_one : remaining - 20'd2;
+          counted_next = first_end ? 20'd1 : second_count[19:0];
           errors_next = second_errors;
         end
       end else begin
         if (first_end) begin
-          remaining_next = window;
+          counted_next = 20'd0;
           errors_next = 10'd0;
         end else begin
-          remaining_next = remaining - 20'd1;
+          counted_next = first_count[19:0];
           errors_next = first_errors;
         end
       end
@@ -110,12 +114,12 @@ module pmon_ber_monitor (
   // Update the window state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remaining_q <= window;
+      counted_q <= 20'd0;
       errors_q <= 10'd0;
       hi_ber <= 1'b0;
       hi_ber_event <= 1'b0;
     end else begin
-      remaining_q <= remaining_next;
+      counted_q <= counted_next;
       errors_q <= errors_next;
       hi_ber <= high_next;
       hi_ber_event <= rise;

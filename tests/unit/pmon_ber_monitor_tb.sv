@@ -107,6 +107,21 @@ module pmon_ber_monitor_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
+    $display("directed: a shorter window applies to the window in progress");
+    ber_thresh = 10'd3;
+    step(2'b11, 2'b11, 1'b0);
+    step(2'b11, 2'b10, 1'b0);
+    if (!hi_ber) begin
+      $display("FAIL: hi_ber clear after three errors in the reset window");
+      failures++;
+    end
+    ber_window = 20'd8;
+    repeat (8) step(2'b11, 2'b00, 1'b0);
+    if (hi_ber) begin
+      $display("FAIL: hi_ber still set after a quiet shortened window");
+      failures++;
+    end
+
     $display("directed: threshold reached in the last block of a window");
     ber_window = 20'd8;
     ber_thresh = 10'd3;
