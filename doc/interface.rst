@@ -445,9 +445,9 @@ BER monitor. Every block with an invalid sync header adds one to
 blocks (781250 after reset, which is 500 us at 100G and 1.25 ms at 40G as
 Clause 82 section 82.2.18 asks). High BER is set when the window count reaches
 ``BER_THRESH`` (97 after reset) and cleared at the end of a window that saw
-fewer. The window count is compared with the register as it stands, so a new
-``BER_WINDOW`` applies to the window in progress. Each rise of high BER counts
-one ``HI_BER_EVENTS``. The monitor restarts,
+fewer. A write that changes ``BER_WINDOW`` starts a new window of the new
+length in the next cycle; high BER keeps its value until that window ends.
+Each rise of high BER counts one ``HI_BER_EVENTS``. The monitor restarts,
 with high BER clear, when the deskew leaves the aligned state.
 
 Frames

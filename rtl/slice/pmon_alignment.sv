@@ -166,6 +166,14 @@ module pmon_alignment
     a1_parity <= block_parity;
   end
 
+  // Register the marker period less one, because AM_SPACING fans out to the
+  // remaining count of every lane. A new value takes effect a cycle later.
+  logic [15:0] period_less_one;
+
+  always_ff @(posedge clk) begin
+    period_less_one <= am_spacing - 16'd1;
+  end
+
   // Run the marker lock state machine
   am_state_t  [1:0]      state_next;
   lane_data_t [1:0]      data_next;
@@ -183,7 +191,7 @@ module pmon_alignment
       own = a1_match_any[s] && (a1_match_lane[s] == a1_data[s].pcs_lane);
       start = (a1_state[s] == FIND) || at_marker[s];
 
-      data_next[s].remaining = start ? am_spacing - 16'd1 : a1_data[s].remaining - 16'd1;
+      data_next[s].remaining = start ? period_less_one : a1_data[s].remaining - 16'd1;
       data_next[s].parity = start ? a1_parity[s] : a1_data[s].parity ^ a1_parity[s];
       data_next[s].pcs_lane = (a1_state[s] == FIND) ? a1_match_lane[s] : a1_data[s].pcs_lane;
       data_next[s].misses = 2'd0;

@@ -12,14 +12,15 @@ module pmon_ber_monitor (
   output logic        hi_ber_event
 );
 
-  logic [19:0] counted_q;
+  logic [19:0] remaining_q;
   logic [9:0]  errors_q;
 
-  // Treat an empty window as one block. The count is compared with the live
-  // register, so a new window length applies to the window in progress.
+  // Treat an empty window as one block so that the down counter always ends
   logic [19:0] window;
+  logic [19:0] window_less_one;
 
   assign window = (ber_window == 20'd0) ? 20'd1 : ber_window;
+  assign window_less_one = window - 20'd1;
 
   // Order the valid blocks of the cycle
   logic       two_blocks;
@@ -32,26 +33,33 @@ module pmon_ber_monitor (
   assign first_error = block_valid[0] ? sh_error[0] : sh_error[1];
   assign second_error = sh_error[1];
 
+  // A new window length starts a new window a cycle after the write, so a
+  // shorter window never waits for the end of the reset one.
+  logic [19:0] window_seen_q;
+  logic        window_changed_q;
+
+  always_ff @(posedge clk) begin
+    window_seen_q <= ber_window;
+    window_changed_q <= rst_n && (ber_window != window_seen_q);
+  end
+
   // Start from a cleared state on restart
-  logic [19:0] counted;
+  logic [19:0] remaining;
   logic [9:0]  errors;
   logic        high;
+  logic        new_window;
 
-  assign counted = restart ? 20'd0 : counted_q;
-  assign errors = restart ? 10'd0 : errors_q;
+  assign new_window = restart | window_changed_q;
+  assign remaining = new_window ? window : remaining_q;
+  assign errors = new_window ? 10'd0 : errors_q;
   assign high = restart ? 1'b0 : hi_ber;
 
   // Find window ends
   logic first_end;
   logic second_end;
 
-  logic [20:0] first_count;
-  logic [20:0] second_count;
-
-  assign first_count = {1'b0, counted} + 21'd1;
-  assign second_count = {1'b0, counted} + 21'd2;
-  assign first_end = first_count >= {1'b0, window};
-  assign second_end = first_end ? (window == 20'd1) : (second_count >= {1'b0, window});
+  assign first_end = remaining == 20'd1;
+  assign second_end = first_end ? (window == 20'd1) : (remaining == 20'd2);
 
   // Count errors with saturation
   logic [10:0] first_sum;
@@ -71,13 +79,13 @@ module pmon_ber_monitor (
   assign second_reached = second_errors >= ber_thresh;
 
   // Step through the blocks in stream order
-  logic [19:0] counted_next;
+  logic [19:0] remaining_next;
   logic [9:0]  errors_next;
   logic        high_next;
   logic        rise;
 
   always_comb begin
-    counted_next = counted;
+    remaining_next = remaining;
     errors_next = errors;
     high_next = high;
     rise = 1'b0;
@@ -93,18 +101,18 @@ module pmon_ber_monitor (
         if (second_end && !second_reached) high_next = 1'b0;
 
         if (second_end) begin
-          counted_next = 20'd0;
+          remaining_next = window;
           errors_next = 10'd0;
         end else begin
-          counted_next = first_end ? 20'd1 : second_count[19:0];
+          remaining_next = first_end ? window_less_one : remaining - 20'd2;
           errors_next = second_errors;
         end
       end else begin
         if (first_end) begin
-          counted_next = 20'd0;
+          remaining_next = window;
           errors_next = 10'd0;
         end else begin
-          counted_next = first_count[19:0];
+          remaining_next = remaining - 20'd1;
           errors_next = first_errors;
         end
       end
@@ -114,12 +122,12 @@ module pmon_ber_monitor (
   // Update the window state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counted_q <= 20'd0;
+      remaining_q <= window;
       errors_q <= 10'd0;
       hi_ber <= 1'b0;
       hi_ber_event <= 1'b0;
     end else begin
-      counted_q <= counted_next;
+      remaining_q <= remaining_next;
       errors_q <= errors_next;
       hi_ber <= high_next;
       hi_ber_event <= rise;

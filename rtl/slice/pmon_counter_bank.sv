@@ -35,7 +35,7 @@ module pmon_counter_bank
   logic                      data_read;
   logic [BANK_ADDR_BITS-1:0] data_word;
   logic [31:0]               data_amount;
-  logic                      data_flag;
+  logic                      use_memory;
   logic                      forward_last;
   logic                      forward_older;
 
@@ -120,44 +120,41 @@ module pmon_counter_bank
     end
   end
 
-  // compare against the two older issues a cycle ahead
+  // Compare against the two older issues a cycle ahead and register one-hot
+  // selects, so that the memory output passes a single AND-OR on its way to
+  // the adder.
+  logic hit_last;
+  logic hit_older;
+
+  assign hit_last = data_update & (data_word == issue_word);
+  assign hit_older = write_update & (write_word == issue_word);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_update <= 1'b0;
       data_read <= 1'b0;
       forward_last <= 1'b0;
       forward_older <= 1'b0;
+      use_memory <= 1'b0;
     end
     else begin
       data_update <= issue_update;
       data_read <= issue_read;
-      forward_last <= data_update & (data_word == issue_word);
-      forward_older <= write_update & (write_word == issue_word);
+      forward_last <= hit_last;
+      forward_older <= hit_older & ~hit_last;
+      use_memory <= flags[issue_word] & ~hit_last & ~hit_older;
     end
   end
 
   always_ff @(posedge clk) begin
     data_word <= issue_word;
     data_amount <= amount;
-    data_flag <= flags[issue_word];
   end
 
   // Take an update of the same word from the sum registers, never from the
-  // memory, because the memory has not written it yet or reads X.
-  always_comb begin
-    if (forward_last) begin
-      base = write_sum;
-    end
-    else if (forward_older) begin
-      base = older_sum;
-    end
-    else if (data_flag) begin
-      base = memory_data;
-    end
-    else begin
-      base = '0;
-    end
-  end
+  // memory, because the memory has not written it yet or reads X. A word
+  // whose valid flag is clear reads as zero.
+  assign base = ({64{forward_last}} & write_sum) | ({64{forward_older}} & older_sum) | ({64{use_memory}} & memory_data);
 
   assign sum = base + {32'd0, data_amount};
 

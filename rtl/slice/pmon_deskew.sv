@@ -26,12 +26,13 @@ module pmon_deskew
 );
 
   // The 100G depth may grow to 25 before five lanes no longer fit one memory.
-  localparam int DESKEW_DEPTH_100G = 16;
-  localparam int DESKEW_DEPTH_40G = 32;
-  localparam int ENTRY_BITS = 5;
+  localparam int DESKEW_DEPTH_100G = 18;
+  localparam int DESKEW_DEPTH_40G = 36;
+  localparam int ENTRY_BITS = 6;
   localparam int POSITION_BITS = ENTRY_BITS + 1;
   localparam int COLUMN_BITS = $clog2(DESKEW_DEPTH_100G);
   localparam int BANKS = 4;
+  localparam int COPIES = 4;
   localparam int GROUPS = LANES / BANKS;
   localparam int PAIRS_100G = LANES / 2;
   localparam int PAIRS_40G = LANES_40G / 2;
@@ -108,28 +109,69 @@ module pmon_deskew
   logic [LANES-1:0][POSITION_BITS-1:0] commit_position;
   logic [POSITION_BITS-1:0] read_position;
   logic [POSITION_BITS-1:0] next_position;
+  logic round_active;
+  logic [3:0] pair;
+  logic pair_last;
 
   assign clear = !rst_n || restart || (state == STATE_WAIT);
   assign active = (state != STATE_WAIT);
-
-  // flag full lanes
-  logic [LANES-1:0] lane_full;
-
-  for (genvar p = 0; p < LANES; p++) begin : g_full
-    assign lane_full[p] = ((write_position[p] ^ read_position) == {1'b1, {ENTRY_BITS{1'b0}}});
-  end
 
   // decode both slots
   logic [1:0] slot_used;
   logic [1:0] slot_start;
   logic [1:0] slot_block;
   logic [1:0] slot_write;
-  logic [1:0][ENTRY_BITS-1:0] slot_entry;
-  logic [1:0] slot_upper;
   logic [1:0][6:0] slot_address;
   logic [1:0][4:0] slot_row;
   logic [1:0][COLUMN_BITS-1:0] slot_column;
   logic buffer_overflow;
+
+  // Look up the write entry and the full check of each incoming block a
+  // cycle ahead, so that the memory word, tag column and write enable leave
+  // flops. A block of the same lane in this cycle advances the entry first.
+  // It may still find its lane full, but then the deskew leaves alignment and
+  // drops the next block anyway.
+  logic [1:0][6:0] arrival_address;
+  logic [1:0] arrival_upper;
+  logic [1:0][COLUMN_BITS-1:0] arrival_column;
+  logic [1:0] arrival_full;
+  logic read_step;
+  logic [POSITION_BITS-1:0] read_position_next;
+
+  assign read_step = aligned && round_active && pair_last;
+  assign read_position_next = read_step ? next_position : read_position;
+
+  for (genvar s = 0; s < 2; s++) begin : g_lookup
+    logic [4:0] lane;
+    logic [POSITION_BITS-1:0] position;
+    logic [POSITION_BITS-1:0] position_next;
+    logic [ENTRY_BITS-1:0] entry;
+    logic upper;
+    logic forward;
+
+    assign lane = in_pcs_lane[s];
+    assign forward = (slot_block[0] && arrival_lane[0] == lane) || (slot_block[1] && arrival_lane[1] == lane);
+
+    always_comb begin
+      position = '0;
+      for (int p = 0; p < LANES; p++) begin
+        if (lane == 5'(p)) begin
+          position = write_position[p];
+        end
+      end
+    end
+
+    assign position_next = forward ? advance(position, last_entry) : position;
+    assign entry = position_next[ENTRY_BITS-1:0];
+    assign upper = (entry >= ENTRY_BITS'(DESKEW_DEPTH_100G));
+
+    always_ff @(posedge arrival_clk) begin
+      arrival_full[s] <= ((position_next ^ read_position_next) == {1'b1, {ENTRY_BITS{1'b0}}});
+      arrival_address[s] <= 7'(lane >> 2) * 7'(DESKEW_DEPTH_100G) + 7'(entry);
+      arrival_upper[s] <= upper;
+      arrival_column[s] <= COLUMN_BITS'(upper ? entry - ENTRY_BITS'(DESKEW_DEPTH_100G) : entry);
+    end
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic [4:0] lane;
@@ -140,16 +182,14 @@ module pmon_deskew
     assign slot_used[s] = arrival_valid[s] && active && lane_in_mode;
     assign slot_start[s] = slot_used[s] && arrival_marker[s] && !started[lane];
     assign slot_block[s] = slot_used[s] && !arrival_marker[s] && started[lane];
-    assign slot_write[s] = slot_block[s] && !lane_full[lane];
-    assign slot_entry[s] = write_position[lane][ENTRY_BITS-1:0];
+    assign slot_write[s] = slot_block[s] && !arrival_full[s];
 
     // place the block: memory by lane, word by lane group and entry
-    assign slot_address[s] = 7'(lane >> 2) * 7'(DESKEW_DEPTH_100G) + 7'(slot_entry[s]);
+    assign slot_address[s] = arrival_address[s];
 
-    // A 40G lane keeps its tags in two rows, because its 32 entries exceed one row.
-    assign slot_upper[s] = (slot_entry[s] >= ENTRY_BITS'(DESKEW_DEPTH_100G));
-    assign slot_column[s] = COLUMN_BITS'(slot_upper[s] ? slot_entry[s] - ENTRY_BITS'(DESKEW_DEPTH_100G) : slot_entry[s]);
-    assign slot_row[s] = mode_40g ? {2'b00, lane[1:0], slot_upper[s]} : lane;
+    // A 40G lane keeps its tags in two rows, because its 36 entries exceed one row.
+    assign slot_column[s] = arrival_column[s];
+    assign slot_row[s] = mode_40g ? {2'b00, lane[1:0], arrival_upper[s]} : lane;
   end
 
   assign buffer_overflow = |(slot_block & ~slot_write);
@@ -291,22 +331,18 @@ module pmon_deskew
   end
 
   // choose the next round
-  logic round_active;
-  logic [3:0] pair;
-  logic pair_last;
   logic [POSITION_BITS-1:0] target;
-  logic [1:0] position_upper;
-  logic [1:0][COLUMN_BITS-1:0] position_column;
   logic target_upper;
-  logic [COLUMN_BITS-1:0] target_column;
+  logic [COPIES-1:0][COLUMN_BITS-1:0] target_column;
+  logic next_upper;
+  logic [COLUMN_BITS-1:0] next_column;
+  logic after_upper;
+  logic [COLUMN_BITS-1:0] after_column;
   logic [LANES-1:0] lane_committed;
   logic round_open;
   logic issue;
 
   assign pair_last = (pair == last_pair);
-  assign target = round_active ? next_position : read_position;
-  assign target_upper = round_active ? position_upper[1] : position_upper[0];
-  assign target_column = round_active ? position_column[1] : position_column[0];
 
   for (genvar p = 0; p < LANES; p++) begin : g_committed
     assign lane_committed[p] = (commit_position[p] != target);
@@ -337,16 +373,43 @@ module pmon_deskew
     end
   end
 
-  // split both positions into tag row and column ahead of time
-  for (genvar i = 0; i < 2; i++) begin : g_position
-    logic [ENTRY_BITS-1:0] entry;
+  // step a tag column with its entry
+  assign after_upper = (next_column == COLUMN_BITS'(DESKEW_DEPTH_100G - 1)) ? (mode_40g && !next_upper) : next_upper;
+  assign after_column = (next_column == COLUMN_BITS'(DESKEW_DEPTH_100G - 1)) ? '0 : next_column + COLUMN_BITS'(1);
 
-    assign entry = (i == 0) ? read_position[ENTRY_BITS-1:0] : next_position[ENTRY_BITS-1:0];
-    assign position_upper[i] = (entry >= ENTRY_BITS'(DESKEW_DEPTH_100G));
-    assign position_column[i] = COLUMN_BITS'(position_upper[i] ? entry - ENTRY_BITS'(DESKEW_DEPTH_100G) : entry);
+  // Hold the round's target position and its tag column in flops of their
+  // own, loaded with the value that round_active and the positions will
+  // select next cycle. This keeps the decode of next_position out of the paths
+  // into round_half and armed. The column is kept in COPIES flops, each of
+  // which selects the tags of five rows.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      target <= '0;
+      target_upper <= 1'b0;
+      target_column <= '0;
+      next_upper <= 1'b0;
+      next_column <= COLUMN_BITS'(1);
+    end
+    else if (aligned && (!round_active || pair_last)) begin
+      if (round_active) begin
+        next_upper <= after_upper;
+        next_column <= after_column;
+      end
+      if (round_open) begin
+        target <= round_active ? advance(next_position, last_entry) : next_position;
+        target_upper <= round_active ? after_upper : next_upper;
+        target_column <= {COPIES{round_active ? after_column : next_column}};
+      end
+      else if (round_active) begin
+        target <= next_position;
+        target_upper <= next_upper;
+        target_column <= {COPIES{next_column}};
+      end
+    end
   end
 
   // read the tags of the next round
+  logic [LANES-1:0][COLUMN_BITS-1:0] read_column;
   logic [LANES-1:0][1:0] column_header;
   logic [LANES-1:0] column_half;
   logic [LANES-1:0][1:0] lane_header;
@@ -363,10 +426,14 @@ module pmon_deskew
     .write_column (slot_column),
     .write_header ({arrival_block[1][1:0], arrival_block[0][1:0]}),
     .write_half   (arrival_half),
-    .read_column  (target_column),
+    .read_column  (read_column),
     .column_header(column_header),
     .column_half  (column_half)
   );
+
+  for (genvar r = 0; r < LANES; r++) begin : g_read_column
+    assign read_column[r] = target_column[r * COPIES / LANES];
+  end
 
   for (genvar p = 0; p < LANES; p++) begin : g_lane_tags
     if (p < LANES_40G) begin : g_shared

@@ -12,7 +12,7 @@ module pmon_deskew_tags #(
   input  logic [1:0][COLUMN_BITS-1:0] write_column,
   input  logic [1:0][1:0]      write_header,
   input  logic                 write_half,
-  input  logic [COLUMN_BITS-1:0] read_column,
+  input  logic [ROWS-1:0][COLUMN_BITS-1:0] read_column,
   output logic [ROWS-1:0][1:0] column_header,
   output logic [ROWS-1:0]      column_half
 );
@@ -49,8 +49,8 @@ module pmon_deskew_tags #(
     end
 
     // read one column of every row
-    assign column_header[r] = header[read_column];
-    assign column_half[r] = half[read_column];
+    assign column_header[r] = header[read_column[r]];
+    assign column_half[r] = half[read_column[r]];
   end
 
 endmodule

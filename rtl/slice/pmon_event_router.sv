@@ -51,10 +51,15 @@ module pmon_event_router
   output logic            queue_overflow
 );
 
-  // A pending register waits at most BANK_WORDS grants, and a readout can
-  // take every other cycle of its bank. Four cycles cover the grant latency.
+  // Size each pending register for its largest total over the longest wait.
+  // The arbiter serves a non-empty register within one round of BANK_WORDS
+  // grants, and the readout is assumed to take every other cycle of the bank
+  // (a chain carries one request at a time, so it takes one in ten at most).
+  // Four cycles cover the grant latency, so a register collects the events of
+  // at most SERVICE_CYCLES cycles (260 with two banks, 132 with four).
   localparam int SERVICE_CYCLES = 2 * BANK_WORDS + 4;
 
+  // largest addend of one cycle
   function automatic int max_addend(int counter);
     if (counter == C_OCTETS_ALL || counter == C_OCTETS_OK) begin
       return 65535;
@@ -78,6 +83,18 @@ module pmon_event_router
       return 2;
     end
     return 1;
+  endfunction
+
+  // Octets are bounded by the frames, not by 65,535 a cycle. At most one frame
+  // ends a cycle, and a frame of L octets spans at least L/16 cycles because
+  // the stream carries two 8-byte blocks a cycle. The frames that end in a
+  // window of W cycles therefore add at most 65,535 (the first one, which may
+  // have started earlier and saturated) plus 16 W, which is 69,695 for W = 260.
+  function automatic int max_total(int counter);
+    if (counter == C_OCTETS_ALL || counter == C_OCTETS_OK) begin
+      return 65535 + 16 * SERVICE_CYCLES;
+    end
+    return max_addend(counter) * SERVICE_CYCLES;
   endfunction
 
   // input registers
@@ -232,25 +249,48 @@ module pmon_event_router
   logic        overflow [C_USED];
 
   for (genvar c = 0; c < C_USED; c++) begin : g_counter
-    localparam int WIDTH = $clog2(max_addend(c) * SERVICE_CYCLES + 1);
+    localparam int WIDTH = $clog2(max_total(c) + 1);
+    localparam int ADDEND_BITS = $clog2(max_addend(c) + 1);
     localparam int BANK = c % COUNTER_BANKS;
     localparam int LOCAL = c / COUNTER_BANKS;
 
     logic             gated_clk;
     logic             active;
+    logic [1:0]       take;
+    logic [ADDEND_BITS-1:0] addend;
     logic [1:0]       granted;
     logic [1:0][WIDTH-1:0] pending;
     logic [1:0][WIDTH:0]   sum;
-    logic [1:0]       has_event;
     logic [1:0]       waiting;
+
+    // Register the addend and its half ahead of the accumulate, so that the
+    // pending loop starts from flops of its own and not from the shared halves.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        take <= 2'b00;
+      end
+      else begin
+        take[0] <= (event_amount[c] != 16'd0) & ~event_half[c];
+        take[1] <= (event_amount[c] != 16'd0) & event_half[c];
+      end
+    end
+
+    // a one-bit addend is the take flag itself
+    if (ADDEND_BITS > 1) begin : g_addend
+      always_ff @(posedge clk) begin
+        addend <= ADDEND_BITS'(event_amount[c]);
+      end
+    end
+    else begin : g_unit
+      assign addend = 1'b1;
+    end
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       localparam int WORD = h * COUNTERS_PER_BANK + LOCAL;
 
       // drain the whole register when granted
       assign granted[h] = grant_onehot[BANK][WORD];
-      assign has_event[h] = (event_half[c] == 1'(h)) & (event_amount[c] != 16'd0);
-      assign sum[h] = (granted[h] ? '0 : {1'b0, pending[h]}) + (has_event[h] ? (WIDTH+1)'(event_amount[c]) : '0);
+      assign sum[h] = (granted[h] ? '0 : {1'b0, pending[h]}) + (take[h] ? (WIDTH+1)'(addend) : '0);
 
       assign pending_wide[BANK][WORD] = 32'(pending[h]);
       assign nonempty[BANK][WORD] = waiting[h];
@@ -260,7 +300,7 @@ module pmon_event_router
           waiting[h] <= 1'b0;
         end
         else begin
-          waiting[h] <= has_event[h] | (waiting[h] & ~granted[h]);
+          waiting[h] <= take[h] | (waiting[h] & ~granted[h]);
         end
       end
     end
@@ -280,7 +320,7 @@ module pmon_event_router
     assign overflow[c] = carry;
 
     // gate the pending pair unless it changes
-    assign active = (has_event != 2'b00) | (granted != 2'b00) | ~rst_n;
+    assign active = (take != 2'b00) | (granted != 2'b00) | ~rst_n;
 
     pmon_clock_gate u_gate (
       .clk        (clk),

@@ -1,4 +1,4 @@
-// Alignment smoke test
+// Alignment testbench
 
 module pmon_alignment_tb;
 
@@ -232,18 +232,32 @@ module pmon_alignment_tb;
         block_valid[s] = 1'b1;
         block_lane[s] = 5'(pick[s]);
         block_data[s] = next_block(pick[s]);
-        model_block(pick[s], block_data[s], s, e);
+        if (!restart) model_block(pick[s], block_data[s], s, e);
       end
     end
-    expected[cycle + 2] = e;
+    if (restart) begin
+      model_restart();
+    end else begin
+      expected[cycle + 2] = e;
+    end
     @(posedge clk);
     #1;
     cycle++;
     block_valid = '0;
   endtask
 
+  // Apply a restart to the model
+  // The blocks of the restart cycle are ignored, and the block in the last
+  // stage shows no output.
+  function automatic void model_restart();
+    expected.delete(cycle + 1);
+    expected.delete(cycle + 2);
+    for (int r = 0; r < LANES; r++) reset_model(r);
+  endfunction
+
   task automatic idle(int cycles);
     repeat (cycles) begin
+      if (restart) model_restart();
       @(posedge clk);
       #1;
       cycle++;
@@ -383,6 +397,37 @@ module pmon_alignment_tb;
     run_round_robin(1500, 20);
     idle(4);
     check(am_locked === '1 && lanes_ready === 1'b1, "lane 12 locked again and lanes ready");
+
+    $display("alignment: one-cycle restart with blocks of locked lanes in flight");
+    run_round_robin(5, 20);
+    restart = 1'b1;
+    send_lanes(10, 11);
+    restart = 1'b0;
+    send_lanes(12, 13);
+    check(am_locked === '0, "no lane marker locked right after the restart");
+    for (int i = 0; i < 40; i++) begin
+      run_round_robin(10, 20);
+      if (am_locked !== '0) begin
+        $error("a lane marker locked within one marker period of the restart: %h", am_locked);
+        errors++;
+        break;
+      end
+    end
+    run_round_robin(1500, 20);
+    idle(4);
+    check(am_locked === '1 && lanes_ready === 1'b1, "every lane locked again after the restart");
+    check(lost_count == 2, "restart counted no loss");
+
+    $display("alignment: restart held for four cycles with traffic, as ENABLE low");
+    run_round_robin(3, 20);
+    restart = 1'b1;
+    run_round_robin(4, 20);
+    restart = 1'b0;
+    check(am_locked === '0 && lanes_ready === 1'b0, "no lane locked and lanes not ready after the long restart");
+    run_round_robin(1500, 20);
+    idle(4);
+    check(am_locked === '1 && lanes_ready === 1'b1, "every lane locked again after the long restart");
+    check(lost_count == 2, "long restart counted no loss");
 
     $display("alignment: two receive lanes carry PCS lane %0d", perm[0]);
     restart = 1'b1;

@@ -29,12 +29,18 @@ module pmon_ber_monitor_tb;
   // Reference model, one block at a time
   int   model_seen = 0;
   int   model_errors = 0;
+  int   model_window = 781250;
   logic model_high = 1'b0;
   logic model_rise = 1'b0;
   int   break_check = 0;
 
   task automatic model_cycle();
     model_rise = 1'b0;
+    if (int'(ber_window) != model_window) begin
+      model_window = int'(ber_window);
+      model_seen = 0;
+      model_errors = 0;
+    end
     if (restart) begin
       model_seen = 0;
       model_errors = 0;
@@ -107,7 +113,7 @@ module pmon_ber_monitor_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    $display("directed: a shorter window applies to the window in progress");
+    $display("directed: a new window length starts a new window");
     ber_thresh = 10'd3;
     step(2'b11, 2'b11, 1'b0);
     step(2'b11, 2'b10, 1'b0);

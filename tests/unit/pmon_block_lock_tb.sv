@@ -1,4 +1,4 @@
-// Block lock smoke test
+// Block lock testbench
 
 module pmon_block_lock_tb;
 
@@ -65,6 +65,7 @@ module pmon_block_lock_tb;
   int model_headers [LANES];
   int model_invalid [LANES];
   int model_last [LANES];
+  int since_reset [LANES];
   int lock_block [LANES];
 
   // Expected outputs by cycle
@@ -110,6 +111,7 @@ module pmon_block_lock_tb;
   endfunction
 
   function automatic void reset_model_lane(int lane);
+    since_reset[lane] = 0;
     model_previous_valid[lane] = 1'b0;
     model_slip[lane] = 0;
     model_locked[lane] = 1'b0;
@@ -143,6 +145,7 @@ module pmon_block_lock_tb;
         reset_model_lane(l);
         continue;
       end
+      since_reset[l]++;
       word = {data[s], model_previous_valid[l] ? model_previous[l] : 66'd0};
       candidate = 66'(word >> model_slip[l]);
       header_ok = candidate[0] ^ candidate[1];
@@ -182,6 +185,18 @@ module pmon_block_lock_tb;
     event_expect[cycle + 4] = e;
   endfunction
 
+  // Apply a restart to the model
+  // The chunks of the restart cycle are ignored. Of the chunks in flight only
+  // the one leaving the last stage still shows its block, and none its events.
+  function automatic void model_restart();
+    for (int c = cycle + 1; c <= cycle + 3; c++) block_expect.delete(c);
+    for (int c = cycle + 1; c <= cycle + 4; c++) event_expect.delete(c);
+    for (int l = 0; l < LANES; l++) begin
+      reset_model_lane(l);
+      model_last[l] = -100;
+    end
+  endfunction
+
   // Drive one tap word
   task automatic send(logic [1:0] valid, logic [1:0][4:0] lane, logic [1:0][65:0] data);
     chunk_valid = valid;
@@ -189,7 +204,11 @@ module pmon_block_lock_tb;
     chunk_data = data;
     if ((cycle % 50) == 0) half_next = ~half_next;
     chunk_half = half_next;
-    model_word(valid, lane, data, half_next);
+    if (restart) begin
+      model_restart();
+    end else begin
+      model_word(valid, lane, data, half_next);
+    end
     @(posedge clk);
     #1;
     cycle++;
@@ -198,6 +217,7 @@ module pmon_block_lock_tb;
 
   task automatic idle(int cycles);
     repeat (cycles) begin
+      if (restart) model_restart();
       @(posedge clk);
       #1;
       cycle++;
@@ -275,6 +295,21 @@ module pmon_block_lock_tb;
       block_expect.delete(cycle);
       event_expect.delete(cycle);
     end
+  end
+
+  // Every lock must follow 64 good headers of the lane since its last reset
+  logic [LANES-1:0] locked_before = '0;
+  int early_locks = 0;
+
+  always @(negedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst_n && lane_locked[l] && !locked_before[l] && since_reset[l] < 64) begin
+        $error("cycle %0d: lane %0d locked after %0d chunks since its reset", cycle, l, since_reset[l]);
+        errors++;
+        early_locks++;
+      end
+    end
+    locked_before = lane_locked;
   end
 
   task automatic expect_locked(logic [LANES-1:0] mask, string what);
@@ -401,6 +436,53 @@ module pmon_block_lock_tb;
     idle(6);
     expect_locked('1, "after relock");
 
+    $display("block lock: both slots carry locked lane 3, then lane 3 relocks from scratch");
+    send_lanes(3, 3);
+    idle(4);
+    expect_count(loss_count[3], 1, "lane 3 lock losses");
+    expect_locked(~20'h00008, "after both slots carried lane 3");
+    for (int i = 0; i < 63; i++) begin
+      send_lanes(3, -1);
+      idle(3);
+    end
+    expect_locked(~20'h00008, "after 63 more chunks of lane 3");
+    run_round_robin(3000, 20);
+    idle(6);
+    expect_locked('1, "after relock of lane 3");
+
+    $display("block lock: one-cycle restart with chunks of locked lanes in flight");
+    for (int i = 0; i < 7; i++) begin
+      send_lanes(2 * i, 2 * i + 1);
+    end
+    restart = 1'b1;
+    send_lanes(14, 15);
+    restart = 1'b0;
+    send_lanes(16, 17);
+    send_lanes(18, 19);
+    expect_locked('0, "right after the restart");
+    for (int i = 0; i < 63; i++) begin
+      run_round_robin(10, 20);
+      if (lane_locked !== '0) begin
+        $error("a lane locked within 63 chunks of the restart: %h", lane_locked);
+        errors++;
+        break;
+      end
+    end
+    run_round_robin(3000, 20);
+    idle(6);
+    expect_locked('1, "after relock from the restart");
+
+    $display("block lock: restart held for five cycles with traffic, as ENABLE low");
+    run_round_robin(3, 20);
+    restart = 1'b1;
+    run_round_robin(5, 20);
+    restart = 1'b0;
+    expect_locked('0, "right after the long restart");
+    run_round_robin(3000, 20);
+    idle(6);
+    expect_locked('1, "after relock from the long restart");
+    expect_count(early_locks, 0, "locks before 64 chunks");
+
     $display("block lock: restart into 40G");
     restart = 1'b1;
     mode_40g = 1'b1;
@@ -413,7 +495,7 @@ module pmon_block_lock_tb;
     idle(5);
     expect_locked('0, "after restart");
     for (int l = 0; l < LANES; l++) begin
-      expect_count(loss_count[l], (l == 6 || l == 9 || l == 11 || l == 13 || l == 16) ? 1 : 0, $sformatf("lane %0d losses over the run", l));
+      expect_count(loss_count[l], (l == 3 || l == 6 || l == 9 || l == 11 || l == 13 || l == 16) ? 1 : 0, $sformatf("lane %0d losses over the run", l));
     end
     for (int i = 0; i < 1200; i++) begin
       send_lanes(2 * (i % 2), 2 * (i % 2) + 1);

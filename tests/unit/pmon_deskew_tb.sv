@@ -1,8 +1,10 @@
-// Deskew smoke testbench
+// Deskew testbench
 
 module pmon_deskew_tb;
 
   localparam int LANES = 20;
+  localparam int DEPTH_100G = 18;
+  localparam int DEPTH_40G = 36;
   localparam int MAX_ROUNDS = 8192;
   // marker period in blocks, shortened from 16384 to keep realignment quick
   localparam int SPACING = 64;
@@ -76,6 +78,7 @@ module pmon_deskew_tb;
   int next_block [LANES];
   longint next_time_x10 [LANES];
   bit dropped [LANES];
+  bit bunched [LANES];
   bit generating = 1'b0;
   bit half = 1'b0;
   longint cycle = 0;
@@ -114,7 +117,8 @@ module pmon_deskew_tb;
     // collect the blocks due this cycle
     if (generating) begin
       for (int p = 0; p < lane_count; p++) begin
-        if (next_time_x10[p] <= cycle * 10) begin
+        // A bunched lane sends every odd block four cycles after the even one before it.
+        if (next_time_x10[p] - ((bunched[p] && next_block[p] % 2 == 1) ? longint'(period_x10 - 40) : 0) <= cycle * 10) begin
           if (!dropped[p]) begin
             pending_lane.push_back(p);
             pending_block.push_back(next_block[p]);
@@ -133,7 +137,8 @@ module pmon_deskew_tb;
       in_marker <= 2'b00;
       in_pcs_lane[0] <= 5'(4 * ((2 * burst_step) % 5));
       in_pcs_lane[1] <= 5'(4 * ((2 * burst_step + 1) % 5));
-      in_block <= '0;
+      in_block[0] <= {8'(4 * ((2 * burst_step) % 5)), 58'd0};
+      in_block[1] <= {8'(4 * ((2 * burst_step + 1) % 5)), 58'd0};
     end
     else if (pending_lane.size() > 0) begin
       lane0 = pending_lane.pop_front();
@@ -242,6 +247,28 @@ module pmon_deskew_tb;
     end
   end
 
+  // check the memory word of every block written
+  int words_checked = 0;
+
+  for (genvar m = 0; m < 4; m++) begin : g_memory_check
+    always @(negedge clk) begin
+      int lane;
+      int word;
+      int first;
+      int depth;
+      if (rst_n && dut.g_bank[m].u_bank.u_memory.write_enable) begin
+        lane = int'(dut.g_bank[m].u_bank.u_memory.write_data[63:56]);
+        word = int'(dut.g_bank[m].u_bank.u_memory.write_addr);
+        depth = mode_40g ? DEPTH_40G : DEPTH_100G;
+        first = mode_40g ? 0 : DEPTH_100G * (lane / 4);
+        words_checked++;
+        if ((mode_40g ? lane : lane % 4) != m || word < first || word >= first + depth) begin
+          fail($sformatf("lane %0d written to memory %0d word %0d", lane, m, word));
+        end
+      end
+    end
+  end
+
   // scenario helpers
   task automatic start_stream(input int lanes, input int period, input int skews [LANES]);
     @(posedge clk);
@@ -255,6 +282,7 @@ module pmon_deskew_tb;
       next_block[p] = 0;
       next_time_x10[p] = (cycle + 20 + longint'(skews[p])) * 10;
       dropped[p] = 1'b0;
+      bunched[p] = 1'b0;
       for (int r = 0; r < MAX_ROUNDS; r++) begin
         arrival_cycle[p][r] = 0;
       end
@@ -392,6 +420,25 @@ module pmon_deskew_tb;
     wait_rounds(30, 3000);
     expect_counts("restart", 3, 1);
 
+    // Lane 13 is 180 ns late and its blocks complete 14 cycles later still,
+    // at the end of their chunks. Lane 6 is first and sends its chunks in
+    // pairs four cycles apart, so every odd block comes about 10 cycles early.
+    $display("100G: 180 ns of skew with late blocks and bunched chunks");
+    pulse_restart();
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = 10 + (p * 53) % 180;
+    end
+    skews[6] = 0;
+    skews[13] = 203 + 14;
+    start_stream(20, 144, skews);
+    bunched[6] = 1'b1;
+    wait_aligned(4000, "180 ns");
+    wait_rounds(150, 4000);
+    if (!aligned) begin
+      fail("180 ns of skew did not stay aligned");
+    end
+    expect_counts("180 ns", 3, 1);
+
     // skew beyond the buffer never aligns and counts nothing
     $display("100G: 300 cycles of skew");
     pulse_restart();
@@ -446,6 +493,50 @@ module pmon_deskew_tb;
     end
     expect_counts("40G", 3, 1);
 
+    // Lane 2 is 240 cycles late at 40G, about 33 block periods.
+    $display("40G: 240 cycles of skew with bunched chunks");
+    pulse_restart();
+    skews[0] = 40;
+    skews[1] = 0;
+    skews[2] = 240;
+    skews[3] = 100;
+    start_stream(4, 72, skews);
+    bunched[1] = 1'b1;
+    wait_aligned(3000, "40G 240 cycles");
+    wait_rounds(300, 3000);
+    if (!aligned) begin
+      fail("40G with 240 cycles of skew did not stay aligned");
+    end
+    expect_counts("40G 240 cycles", 3, 1);
+
+    // two blocks every cycle, so that rounds follow back to back across both tag rows of a lane
+    $display("40G: sustained two blocks a cycle");
+    pulse_restart();
+    skews[0] = 3;
+    skews[1] = 0;
+    skews[2] = 5;
+    skews[3] = 1;
+    start_stream(4, 20, skews);
+    wait_aligned(3000, "40G sustained");
+    wait_rounds(20, 1000);
+    start_pairs = pairs_seen;
+    start_cycle = int'(cycle);
+    wait_rounds(400, 3000);
+    $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
+    if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
+      fail("the deskew does not keep up with two blocks a cycle at 40G");
+    end
+    expect_counts("40G sustained", 3, 1);
+
+    // Four lanes that share two slots come in consecutive cycles, which the
+    // entry lookup must forward.
+    $display("40G: one lane in consecutive cycles");
+    pulse_restart();
+    start_stream(4, 12, skews);
+    wait_aligned(3000, "40G dense");
+    wait_rounds(300, 3000);
+    expect_counts("40G dense", 3, 1);
+
     // two blocks every cycle
     $display("100G: sustained two blocks a cycle");
     @(posedge clk);
@@ -469,7 +560,7 @@ module pmon_deskew_tb;
     expect_counts("sustained", 3, 1);
 
     if (errors == 0) begin
-      $display("PASS pmon_deskew_tb: %0d rounds checked", rounds_seen);
+      $display("PASS pmon_deskew_tb: %0d rounds and %0d memory words checked", rounds_seen, words_checked);
     end
     else begin
       $display("FAIL pmon_deskew_tb: %0d errors", errors);

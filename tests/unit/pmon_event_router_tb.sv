@@ -1,4 +1,4 @@
-// Event router smoke test: no event lost, overflow detect
+// Event router test
 
 module pmon_event_router_tb;
   import pmon_pkg::*;
@@ -51,6 +51,33 @@ module pmon_event_router_tb;
 
   task automatic add(input int counter, input logic half, input int value);
     sent[counter][half] += longint'(value);
+    owe(counter, half, value);
+  endtask
+
+  // Events still owed by each pending register: the grant count of the bank
+  // when the event was sent, and the running total that serves it.
+  typedef struct {
+    longint grants;
+    longint total;
+  } owed_t;
+
+  owed_t  owed [COUNTERS][2][$];
+  longint grants [COUNTER_BANKS];
+  longint worst_grants = 0;
+  longint largest_octets = 0;
+  int     late = 0;
+
+  // A register must be served within one round of the bank's words, plus the
+  // four grants that can pass while its first event climbs to the arbiter.
+  localparam int GRANT_LIMIT = BANK_WORDS + 4;
+
+  task automatic owe(input int counter, input logic half, input int value);
+    owed_t entry;
+    if (value != 0) begin
+      entry.grants = grants[counter % COUNTER_BANKS];
+      entry.total = sent[counter][half];
+      owed[counter][half].push_back(entry);
+    end
   endtask
 
   // issue-cycle view of each bank
@@ -62,9 +89,29 @@ module pmon_event_router_tb;
       if (issue[b]) begin
         int word;
         int counter;
+        int half;
         word = int'(issue_word[b]);
         counter = (word % COUNTERS_PER_BANK) * COUNTER_BANKS + b;
-        taken[counter][word / COUNTERS_PER_BANK] += longint'(amount[b]);
+        half = word / COUNTERS_PER_BANK;
+        grants[b]++;
+        taken[counter][half] += longint'(amount[b]);
+        if ((counter == C_OCTETS_ALL || counter == C_OCTETS_OK) && longint'(amount[b]) > largest_octets) begin
+          largest_octets = longint'(amount[b]);
+        end
+        while (owed[counter][half].size() > 0 && owed[counter][half][0].total <= taken[counter][half]) begin
+          longint waited;
+          waited = grants[b] - owed[counter][half][0].grants;
+          if (waited > worst_grants) begin
+            worst_grants = waited;
+          end
+          if (waited > GRANT_LIMIT && late < 10) begin
+            $display("ERROR: counter %0d half %0d served after %0d grants", counter, half, waited);
+          end
+          if (waited > GRANT_LIMIT) begin
+            late++;
+          end
+          void'(owed[counter][half].pop_front());
+        end
       end
     end
     issue <= grant_next_valid & ~claim;
@@ -73,6 +120,41 @@ module pmon_event_router_tb;
       overflows++;
     end
   end
+
+  // Frames end at most one a cycle, and a frame of L octets ends at least
+  // L/16 cycles after the one before it, as two blocks a cycle allow.
+  longint cycle = 0;
+  longint last_end = 0;
+  int     next_length = 64;
+  int     jumbo_share = 5;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic int random_length();
+    int pick;
+    pick = $urandom_range(0, 99);
+    if (pick < jumbo_share) begin
+      return 65535;
+    end
+    if (pick < 25) begin
+      return $urandom_range(1, 63);
+    end
+    if (pick < 85) begin
+      return $urandom_range(64, 1518);
+    end
+    return $urandom_range(1519, 16383);
+  endfunction
+
+  task automatic frame_end();
+    if (cycle - last_end >= longint'((next_length + 15) / 16)) begin
+      frame_hits = 22'($urandom) | 22'(1 << (C_OCTETS_ALL - C_FRAMES_ALL));
+      frame_octets = 16'(next_length);
+      last_end = cycle;
+      next_length = random_length();
+    end
+  endtask
 
   // one cycle of random events, recorded in the totals
   task automatic random_events;
@@ -85,10 +167,7 @@ module pmon_event_router_tb;
     framing_errors = 2'($urandom_range(0, 2));
     framing_half = 1'($urandom);
     frame_hits = '0;
-    if ($urandom_range(0, 1) == 1) begin
-      frame_hits = 22'($urandom);
-    end
-    frame_octets = 16'($urandom);
+    frame_end();
     frame_half = 1'($urandom);
     lock_loss = 2'($urandom);
     sh_error = 2'($urandom);
@@ -192,6 +271,27 @@ module pmon_event_router_tb;
     claim = '0;
     repeat (600) @(negedge clk);
 
+    // Send a saturated frame, then 64-octet frames as fast as allowed, with
+    // readout on every other cycle of every bank, so that the octet registers
+    // approach 65,535 plus 16 a cycle.
+    $display("step: densest octets with readout on every other cycle");
+    jumbo_share = 0;
+    for (int i = 0; i < 12; i++) begin
+      next_length = 65535;
+      for (int k = 0; k < 4200 + 37 * i; k++) begin
+        random_events();
+        if (next_length != 65535) begin
+          next_length = 64;
+        end
+        for (int b = 0; b < COUNTER_BANKS; b++) begin
+          claim[b] = (k % 2 == 0);
+        end
+      end
+    end
+    quiet();
+    claim = '0;
+    repeat (600) @(negedge clk);
+
     $display("step: compare totals");
     for (int c = 0; c < COUNTERS; c++) begin
       for (int h = 0; h < 2; h++) begin
@@ -203,6 +303,12 @@ module pmon_event_router_tb;
     end
     if (overflows != 0) begin
       $display("ERROR: overflow flagged %0d times under legal traffic", overflows);
+      errors++;
+    end
+    $display("step: longest wait %0d grants, limit %0d", worst_grants, GRANT_LIMIT);
+    $display("step: largest octet drain %0d", largest_octets);
+    if (late != 0) begin
+      $display("ERROR: %0d events served later than one round", late);
       errors++;
     end
 
