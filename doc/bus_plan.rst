@@ -111,8 +111,9 @@ straps that reach the memory's supply, so strap positions over each memory are
 reserved first. About 152 lanes cross the counter memories on 696 M5 tracks
 (22%).
 
-The row 4 hop is the longest: about 500 um from the launch register, at about
-150 um and 100 to 120 ps a slice. The slice's first budgets, taken at the mean
+The row 4 hop is the longest. With the slice outline derived from the first
+synthesis (section Floorplan of the plan) a lane crosses about 160 um of slice
+and shifts one slot sideways, about 150 ps a slice with its port buffers. The slice's first budgets, taken at the mean
 clock arrival, are in signoff/pmon_slice.toml:
 
 .. list-table::
@@ -122,12 +123,12 @@ clock arrival, are in signoff/pmon_slice.toml:
      - Budget
      - Derivation
    * - ``tap_in``
-     - input 500 ps
-     - launch clock-to-output 50 ps, top wiring 50 ps, three lower slices at
-       120 ps and three channels at 10 ps
+     - input 590 ps
+     - launch clock-to-output and top wiring 110 ps, three lower slices at
+       150 ps and three channels at 10 ps
    * - ``ft_in`` to ``ft_out``
-     - 120 ps inside the slice
-     - input 360 ps (arrival at row 3), output 382 ps
+     - 150 ps inside the slice
+     - input 430 ps (arrival at row 3), output 280 ps
    * - ``reg_req_in``, ``reg_rsp_in``
      - input 440 ps
      - a flop in the neighbour one channel away; input and output budgets

@@ -1,0 +1,118 @@
+# Escanaba-PMON
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+
+# sources in compile order
+RTL_COMMON := rtl/common/pmon_pkg.sv $(filter-out rtl/common/pmon_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+SLICE_FILES := $(RTL_COMMON) $(RTL_SLICE)
+TOP_FILES := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
+
+# Hand-over paths between synthesis and layout. The layout flow sets the
+# placed views, and these defaults hold only without it.
+-include flow/flow.mk
+SLICE_SYNTH := build/synth/pmon_slice/synth.v
+TOP_SYNTH := build/synth/pmon_top/synth.v
+SLICE_PLACED_DEF ?= build/flow/pmon_slice/ci/placed.def
+SLICE_PLACED_NETLIST ?= build/flow/pmon_slice/ci/placed.v
+TOP_PLACED_DEF ?= build/flow/pmon_top/4_detail_place.def
+
+include tools/tools.mk
+
+.PHONY: help designs check-designs check-function early-slice early-top early ci
+
+help:
+	@echo "designs          regenerate designs/*.json from the source folders"
+	@echo "synth-slice      synthesize pmon_slice into $(SLICE_SYNTH)"
+	@echo "synth-top        synthesize pmon_top, slices as black boxes, into $(TOP_SYNTH)"
+	@echo "equiv-slice      prove NETLIST (default $(SLICE_SYNTH)) equal to the slice RTL"
+	@echo "equiv-slice-fault  show that equivalence refuses a netlist with one gate changed"
+	@echo "check-designs    check that designs/*.json match the source folders"
+	@echo "check-function   sign-off lock, design and bench checks of both levels"
+	@echo "early-slice      early sign-off of the slice constraints"
+	@echo "early-top        early sign-off of the top constraints"
+	@echo "ci               what continuous integration runs"
+
+# design descriptions
+json_list = $(subst $(space),$(comma) ,$(patsubst %,"%",$(strip $(1))))
+space := $(subst ,, )
+comma := ,
+
+define design_json
+{
+  "generated": "by make designs from the source folders, not by hand",
+  "top": "$(1)",
+  "files": [$(call json_list,$(2))],
+  "inc": [],
+  "clocks": [$(3)],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},$(4)
+  "bench": {"top": "pmon_tb", "files": [$(call json_list,$(5))], "inc": [], "data": [],
+            "seconds": 40, "plusargs": [$(call json_list,$(BENCH_PLUSARGS))]$(6)},
+  "spec": "doc/interface.rst",
+  "model": $(if $(wildcard model/*.sv),"$(firstword $(sort $(wildcard model/*.sv)))",null),
+  "macros": [$(7)],
+  "platform": "asap7",
+  "flow": {"config": $(if $(wildcard flow/$(1)/setup.tcl),"flow/$(1)/setup.tcl",null), "sdc": ["constraints/$(1).sdc"]},
+  "goal": {"figure": "bench_slice_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
+endef
+
+CORE_CLOCK := {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}
+FABRIC_CLOCK := {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5}
+MEMORIES := "fakeregfile_128x64"
+# one bench run for each test that the bench dispatches by name
+BENCH_PLUSARGS ?= $(if $(wildcard tb/pmon_tb.sv),$(shell sed -n 's/^ *"\([a-z0-9_]*\)": test_[a-z0-9_]*();.*/+test=\1/p' tb/pmon_tb.sv))
+
+# Write both descriptions from the folders, so that they list exactly the
+# files that exist. Run it after adding or removing a source.
+DESIGNS_DIR ?= designs
+
+designs:
+	@echo "designs: writing $(DESIGNS_DIR)$(shell mkdir -p $(DESIGNS_DIR))"
+	$(file > $(DESIGNS_DIR)/pmon_slice.json,$(call design_json,pmon_slice,$(SLICE_FILES),$(CORE_CLOCK),,$(RTL_TOP) $(BENCH),$(comma) "instance": "dut.u_slice_rx0",$(MEMORIES)))
+	$(file > $(DESIGNS_DIR)/pmon_top.json,$(call design_json,pmon_top,$(TOP_FILES),$(CORE_CLOCK)$(comma) $(FABRIC_CLOCK),$(newline)  "more_resets": [{"port": "rst_fab_n"$(comma) "active": "low"$(comma) "sync": false}]$(comma),$(BENCH),,$(MEMORIES)$(comma) "pmon_slice"))
+	@echo "designs: $(words $(SLICE_FILES)) slice files, $(words $(TOP_FILES)) top files, $(words $(BENCH)) bench files"
+
+define newline
+
+
+endef
+
+# sign-off checks of the sources
+check-function:
+	status=0; \
+	for level in pmon_slice pmon_top; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff-function/$$level || status=1; \
+	done; exit $$status
+
+# Early sign-off reads the placed DEF once the layout flow has written it,
+# and the synthesized netlist before that.
+early-slice: $(if $(wildcard $(SLICE_PLACED_DEF)),,$(SLICE_SYNTH))
+	signoff run signoff/pmon_slice.toml -j $(THREADS) --early $(firstword $(wildcard $(SLICE_PLACED_DEF)) $(SLICE_SYNTH)) --out build/signoff-early/pmon_slice
+
+early-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_SYNTH))
+	signoff run signoff/pmon_top.toml -j $(THREADS) --early $(firstword $(wildcard $(TOP_PLACED_DEF)) $(TOP_SYNTH)) --out build/signoff-early/pmon_top
+
+early: early-slice early-top
+
+# The committed descriptions must match the source folders
+check-designs:
+	$(MAKE) --no-print-directory designs DESIGNS_DIR=build/designs
+	diff -r designs build/designs || { echo "designs: out of step with the source folders, run make designs"; exit 1; }
+	@echo "designs: in step with the source folders"
+
+# Continuous integration. The placed netlist is looked for only once the
+# placement has run, so the test stands in the shell.
+ci:
+	$(MAKE) check-designs
+	$(MAKE) check-function
+	$(MAKE) synth-slice synth-top
+	$(MAKE) ci-place-slice
+	$(MAKE) early-slice early-top
+	$(MAKE) equiv-slice NETLIST=$$(test -f $(SLICE_PLACED_NETLIST) && echo $(SLICE_PLACED_NETLIST) || echo $(SLICE_SYNTH))

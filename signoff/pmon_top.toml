@@ -1,0 +1,111 @@
+include = "signoff/pmon_top.limits.toml"
+design = "designs/pmon_top.json"
+
+[vars]
+slice_out = "build/flow/pmon_slice"
+
+[files]
+synth = "build/synth/pmon_top/synth.v"
+def = "build/flow/pmon_top/final.def"
+gds = "build/flow/pmon_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmon_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pmon_top.sdc"]
+
+# hardened slices and the memories inside them
+[[macro]]
+name = "pmon_slice"
+lef = "$slice_out/abstract/pmon_slice.lef"
+gds = "$slice_out/final.gds"
+lib = { slow = "$slice_out/abstract/pmon_slice_SS.lib", typical = "$slice_out/abstract/pmon_slice_TT.lib", fast = "$slice_out/abstract/pmon_slice_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the top's four chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "both pins are asserted asynchronously and reach only two-stage synchronizers: each domain's reset synchronizer and the other domain's level synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["scan_shift"]
+reason = "in shift mode scan_mode forces every synchronizer output inactive and the synchronizer flops carry chain data"
+
+# readout handshake and alarm summary
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readout_handshake.req_level", "u_readout_master.ack_level", "u_alarm_return_*.edge_alarm"]
+reason = "request and acknowledge levels of the readout handshake, and the alarm levels that the fabric side reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout_handshake.req_seq", "u_readout_handshake.req_op", "u_readout_handshake.req_slice", "u_readout_handshake.req_addr", "u_readout_handshake.req_wdata", "u_readout_master.ack_seq", "u_readout_master.ack_error", "u_readout_master.ack_data", "u_readout_master.ack_interval"]
+reason = "request and answer fields stay still while their level is raised, and the other side takes them only after it has synchronized that level"
+
+# The specification's port budgets bind the functional mode. Shift mode keeps
+# the same figures. The scan ports take the slice's 300 ps, but for scan_out
+# in functional mode, which the constraints explain.
+[[timing.port]]
+name = ["tap_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["pm_tick"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["alarm_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.355]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.100]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.300]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk_core", "clk_fab", "rst_core_n", "rst_fab_n", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
