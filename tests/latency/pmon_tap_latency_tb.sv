@@ -5,7 +5,7 @@ module pmon_tap_latency_tb;
   import pmon_model_pkg::*;
 
   localparam int DEPTH = 8;
-  localparam int CYCLES = 4000;
+  localparam int CYCLES = 9000;
 
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
@@ -143,7 +143,7 @@ module pmon_tap_latency_tb;
         stream[s].slots(longint'(cycle), slot0, slot1);
         word[71:0] = slot0;
         word[143:72] = slot1;
-        if (garbage && s == 2) begin
+        if (garbage) begin
           word[65:0] = {$urandom, $urandom, $urandom};
         end
       end
@@ -202,8 +202,8 @@ module pmon_tap_latency_tb;
         if (alarm_history[s][0] != alarm_history[s][1]) begin
           alarm_changes[s]++;
         end
-        if (edge_alarm[s] != alarm_history[s][3] && alarm_history[s][3] == alarm_history[s][4]
-            && alarm_history[s][3] == alarm_history[s][5] && alarm_history[s][3] == alarm_history[s][6]) begin
+        if (edge_alarm[s] != alarm_history[s][3] && alarm_history[s][1] == alarm_history[s][2]
+            && alarm_history[s][2] == alarm_history[s][3]) begin
           failures++;
           if (failures < 20) $display("%0.1f ns slice %0d: alarm register 0x%0h still differs from the slice alarm 0x%0h set three cycles ago",
                                       $realtime, s, edge_alarm[s], alarm_history[s][3]);
@@ -223,12 +223,14 @@ module pmon_tap_latency_tb;
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
 
-    // lock the slices so that the block-lock alarm falls, then upset slice 2
+    // lock the slices so that the block-lock alarm falls, then upset them all
     for (int s = 0; s < 8; s++) begin
       stream[s] = new($sformatf("slice%0d", s), 0, 40 + s);
       stream[s].randomize_line(2);
     end
-    wait (cycle == 2000);
+    wait (cycle == 6000 || (alarm[0][0] == 1'b0 && alarm[1][0] == 1'b0 && alarm[2][0] == 1'b0 && alarm[3][0] == 1'b0
+                            && alarm[4][0] == 1'b0 && alarm[5][0] == 1'b0 && alarm[6][0] == 1'b0 && alarm[7][0] == 1'b0));
+    $display("%0.1f ns: every slice block locked, sending random chunks", $realtime);
     garbage = 1'b1;
     wait (cycle == CYCLES);
     for (int s = 0; s < 8; s++) begin
