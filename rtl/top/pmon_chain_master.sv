@@ -13,9 +13,7 @@ module pmon_chain_master
   input  logic [7:0]          addr,
   input  logic [31:0]         wdata,
   output logic [REQ_BITS-1:0] reg_req,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [RSP_BITS-1:0] reg_rsp,
-  // verilator lint_on UNUSEDSIGNAL
   output logic                answer_valid,
   output logic                answer_error,
   output logic [63:0]         answer_data,
@@ -26,6 +24,7 @@ module pmon_chain_master
   logic [REQ_BITS-1:1] request_fields;
   logic                request_clk;
   logic                outstanding;
+  logic                answer_match;
 
   // load the request fields only when one starts
   pmon_clock_gate u_request_gate (
@@ -39,6 +38,10 @@ module pmon_chain_master
     request_fields <= {wdata, addr, op, slice, seq};
   end
 
+  // An answer counts only with the sequence bit of the request on the chain,
+  // so a stray answer after a slice reset cannot complete a newer request.
+  assign answer_match = reg_rsp[0] & (reg_rsp[1] == request_fields[1]);
+
   // one valid cycle a request, one request on the chain at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +51,7 @@ module pmon_chain_master
       request_valid <= start;
       if (start) begin
         outstanding <= 1'b1;
-      end else if (reg_rsp[0]) begin
+      end else if (answer_match) begin
         outstanding <= 1'b0;
       end
     end
@@ -57,7 +60,7 @@ module pmon_chain_master
   assign reg_req = {request_fields, request_valid};
 
   // answer from the row 4 slice
-  assign answer_valid = outstanding & reg_rsp[0];
+  assign answer_valid = outstanding & answer_match;
   assign answer_error = reg_rsp[2];
   assign answer_data = reg_rsp[66:3];
   assign answer_interval = reg_rsp[82:67];
