@@ -83,20 +83,31 @@ set_budget output $core_outside [get_ports {alarm_*}] 355
 set_budget input $fabric_outside [get_ports -filter "direction == input" {ahb_*}] 1100
 set_budget output $fabric_outside [get_ports -filter "direction == output" {ahb_*}] 1100
 
-# Chains 0 to 31 belong to the slices and run on the core clock. Chains 32 to
-# 35 hold the top's own flops, and are budgeted on both clocks until the
-# stitching assigns each of them a domain. In functional mode nothing outside
-# samples scan_out, so its budget there only leaves room for the run from a
-# slice to the north edge.
-if {$mode eq "func"} {
-  set scan_out_budget 100
-} else {
-  set scan_out_budget 300
+# scan chains
+# Chains 0 to 31 run through the slices and chains 32 to 34 through the top's
+# core flops. Chain 35 holds the top's fabric flops, since the stitching gives
+# each clock chains in proportion to its flops.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
 }
-set_budget input $core_outside [get_ports {scan_in[*]}] 300
-set_budget output $core_outside [get_ports {scan_out[*]}] $scan_out_budget
-set_budget input $fabric_outside [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}] 300 -add_delay
-set_budget output $fabric_outside [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}] $scan_out_budget -add_delay
+
+# In functional mode scan_en and scan_mode are held low, so the chains carry
+# no data and nothing outside drives scan_in or samples scan_out on a
+# functional edge. The ports still keep a bound: one period less a nominal
+# 30 ps outside, enough for a register and a short wire at the edge. That
+# leaves room for the 650 um run between a row 1 slice and the north edge.
+if {$mode eq "func"} {
+  set scan_budget 30
+} else {
+  set scan_budget 300
+}
+set_budget input $core_outside [get_ports $core_scan_in] $scan_budget
+set_budget output $core_outside [get_ports $core_scan_out] $scan_budget
+set_budget input $fabric_outside [get_ports {scan_in[35]}] $scan_budget
+set_budget output $fabric_outside [get_ports {scan_out[35]}] $scan_budget
 
 # resets
 # Both reset pins are asynchronous and reach only reset synchronizers, the

@@ -15,5 +15,10 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
+# Free the registers held beside their pins for the clock tree
+foreach entry [flow_pinned_registers] {
+  [lindex $entry 0] setDoNotTouch 0
+}
+
 flow_report 4_detail_place
 flow_save 4_detail_place

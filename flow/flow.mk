@@ -13,7 +13,7 @@ SLICE_OUT := $(FLOW_BUILD)/pmon_slice
 TOP_OUT := $(FLOW_BUILD)/pmon_top
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SLICE_ABSTRACT := $(SLICE_OUT)/abstract/pmon_slice.lef $(SLICE_OUT)/abstract/pmon_slice_SS.lib \
-  $(SLICE_OUT)/abstract/pmon_slice_FF.lib
+  $(SLICE_OUT)/abstract/pmon_slice_TT.lib $(SLICE_OUT)/abstract/pmon_slice_FF.lib
 
 # Placed views for the early sign-off and the equivalence check
 SLICE_PLACED_DEF := $(SLICE_OUT)/ci/placed.def
@@ -38,7 +38,8 @@ slice_run = $(call flow_run,pmon_slice,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC
 top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),$(3))
 
 .PHONY: place-slice place-top abstract-slice ci-place-slice check-floorplan-slice \
-  check-floorplan-top check-floorplan-test ci-place-test picture-slice picture-top FORCE
+  check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
+  picture-slice picture-top FORCE
 FORCE:
 
 # Slice stages
@@ -95,13 +96,19 @@ check-floorplan-slice: $(SLICE_OUT)/4_detail_place.odb
 # The check must fail on the bad layouts that the test case makes
 check-floorplan-test: $(SLICE_OUT)/4_detail_place.odb
 	$(call slice_run,tests/cases/check_floorplan_bad.tcl,check_floorplan_bad_def)
-	@for case in pin macro chain; do \
+	@for case in pin macro chain counter utilization; do \
 	  if FLOW_BLOCK=pmon_slice FLOW_OUT=$(SLICE_OUT) CHECK_DEF=$(SLICE_OUT)/check_bad/$$case.def \
 	    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
 	    > $(SLICE_OUT)/check_bad/$$case.log 2>&1; then \
 	    echo "check-floorplan-test: the check passed the bad $$case layout"; exit 1; fi; \
-	  grep "FAIL" $(SLICE_OUT)/check_bad/$$case.log; done
+	  grep "check: FAIL" $(SLICE_OUT)/check_bad/$$case.log || \
+	    { echo "check-floorplan-test: the check stopped before judging the bad $$case layout"; exit 1; }; done
 	@echo "check-floorplan-test: the check failed every bad layout"
+
+# Timing of the placed slice in each mode
+report-slice: $(SLICE_OUT)/4_detail_place.odb
+	$(call slice_run,flow/report.tcl,report_func,FLOW_MODE=func)
+	$(call slice_run,flow/report.tcl,report_scan_shift,FLOW_MODE=scan_shift)
 
 picture-slice: $(SLICE_OUT)/4_detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_slice FLOW_OUT=$(SLICE_OUT) \
@@ -135,14 +142,36 @@ place-top: $(TOP_OUT)/4_detail_place.odb
 check-floorplan-top: $(TOP_OUT)/4_detail_place.odb
 	$(call top_run,scripts/check_floorplan.tcl,check_floorplan)
 
+report-top: $(TOP_OUT)/4_detail_place.odb
+	$(call top_run,flow/report.tcl,report_func,FLOW_MODE=func)
+	$(call top_run,flow/report.tcl,report_scan_shift,FLOW_MODE=scan_shift)
+
+# The check must fail on a top with an edge register away from its pin
+check-floorplan-top-test: $(TOP_OUT)/4_detail_place.odb
+	$(call top_run,tests/cases/check_floorplan_bad_top.tcl,check_floorplan_bad_def)
+	@if FLOW_BLOCK=pmon_top FLOW_OUT=$(TOP_OUT) CHECK_DEF=$(TOP_OUT)/check_bad/register.def \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	  > $(TOP_OUT)/check_bad/register.log 2>&1; then \
+	  echo "check-floorplan-top-test: the check passed the bad register layout"; exit 1; fi
+	@grep -q "FAIL .*edge registers" $(TOP_OUT)/check_bad/register.log || \
+	  { echo "check-floorplan-top-test: the check stopped before the edge registers"; exit 1; }
+	@grep "FAIL" $(TOP_OUT)/check_bad/register.log
+	@echo "check-floorplan-top-test: the check failed the bad layout"
+
 picture-top: $(TOP_OUT)/4_detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_top FLOW_OUT=$(TOP_OUT) \
 	  $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
-# The placement checks must fail on constraints with known faults
+# The placement checks must fail on constraints with known faults, and for
+# those faults alone, so that a run that stops early does not pass the test.
 ci-place-test:
-	@if $(MAKE) --no-print-directory -f flow/flow.mk ci-place-slice FLOW_BUILD=$(FLOW_BUILD)/ci_test \
+	@mkdir -p $(FLOW_BUILD)
+	@if $(MAKE) --no-print-directory ci-place-slice FLOW_BUILD=$(FLOW_BUILD)/ci_test \
 	  SLICE_SDC=tests/cases/ci_bad_constraints.sdc > $(FLOW_BUILD)/ci_test.log 2>&1; then \
 	  echo "ci-place-test: the checks passed faulty constraints"; exit 1; fi
 	@grep "FAIL" $(FLOW_BUILD)/ci_test.log | grep -v "ft_out\[[1-9]" | sort -u
+	@grep -q "ci: FAIL unconstrained endpoint ft_out" $(FLOW_BUILD)/ci_test.log || \
+	  { echo "ci-place-test: the unconstrained ft_out was not found"; exit 1; }
+	@grep -q "ci: FAIL constraints that match nothing" $(FLOW_BUILD)/ci_test.log || \
+	  { echo "ci-place-test: the constraint on no_such_port was not found"; exit 1; }
 	@echo "ci-place-test: the checks failed the faulty constraints"

@@ -2,3 +2,13 @@ name,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utiliza
 slice-place-1,2026-12-20,df3a624 (flow uncommitted),pmon_slice,detailed placement,-27.2,-9350.5,19.2,not run,not run,10710,44.0
 slice-place-2,2026-12-20,df3a624 (flow uncommitted),pmon_slice,detailed placement,-36.9,-12278.3,19.2,not run,not run,10772,44.4
 top-place-1,2026-12-20,df3a624 (flow uncommitted),pmon_top,detailed placement,-242.7,-4315.7,21.4,not run,not run,197920,83.0
+synth-1-banks4,2026-12-20,d84fb47,pmon_slice,synthesis,-36.5,-1029.1,not run,not run,not run,9330,
+synth-1-banks2,2026-12-20,f66678e,pmon_slice,synthesis,-201.8,-13109.8,not run,not run,not run,8785,
+synth-1-fixed,2026-12-20,eae9a2c,pmon_slice,synthesis,1.0,not recorded,not run,not run,not run,8953,
+synth-1-top,2026-12-20,eae9a2c,pmon_top,synthesis,11.0,not recorded,not run,not run,not run,1573,
+slice-place-3,2026-12-20,eae9a2c (flow uncommitted),pmon_slice,detailed placement,3.4,0.0,19.2,not run,not run,10423,44.4
+slice-place-4,2026-12-20,eae9a2c (flow uncommitted),pmon_slice,detailed placement,10.5,0.0,19.2,not run,not run,10444,44.4
+top-place-2-zero-budget,2026-12-20,eae9a2c (flow uncommitted),pmon_top,detailed placement,48.0,0.0,21.7,not run,not run,not kept,not kept
+top-place-2,2026-12-20,eae9a2c (flow uncommitted),pmon_top,detailed placement,-8.6,-8.6,19.5,not run,not run,not kept,not kept
+slice-place-5,2026-12-20,eae9a2c (flow uncommitted),pmon_slice,detailed placement,11.0,0.0,19.2,not run,not run,10450,44.5
+top-place-3,2026-12-20,f81107a (flow uncommitted),pmon_top,detailed placement,23.9,0.0,9.4,not run,not run,191918,83.4

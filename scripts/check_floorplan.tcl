@@ -229,8 +229,10 @@ if {$block eq "pmon_slice"} {
       incr high
     }
   }
-  judge {$low == 4} "$low deskew memories in the lower half"
-  judge {$high >= 2} "$high counter memories at the north edge"
+  judge {[llength $macros] == $deskew_memories + $counter_memories} \
+    "[llength $macros] memories, planned [expr {$deskew_memories + $counter_memories}]"
+  judge {$low == $deskew_memories} "$low of $deskew_memories deskew memories in the lower half"
+  judge {$high == $counter_memories} "$high of $counter_memories counter memories at the north edge"
 
   # Check pin sides and slots
   set lane_ports {}
@@ -339,6 +341,21 @@ if {$block eq "pmon_slice"} {
   check_side [concat [port_names ahb_*] pm_tick clk_fab rst_fab_n scan_en scan_mode [port_names scan_in*] [port_names scan_out*]] \
     north $edge_pin_layer "AHB, tick, fabric clock and scan"
   check_side {clk_core rst_core_n} south $edge_pin_layer "core clock and reset"
+
+  # Check the registers held beside their pins
+  set held [flow_pinned_registers]
+  set far {}
+  foreach entry $held {
+    lassign $entry inst port
+    lassign [pin_box $port] pin_x pin_y
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - $pin_x) + abs(($y0 + $y1) / 2 - $pin_y)}]
+    if {$distance > $pinned_distance} {
+      lappend far "[$inst getName] at [format %.1f $distance] um"
+    }
+  }
+  judge {[llength $held] > 0 && [llength $far] == 0} \
+    "[llength $held] edge registers within $pinned_distance um of their pins[expr {[llength $far] ? ", not [lrange $far 0 2]" : ""}]"
   set middle [expr {$die_width / 2}]
   judge {abs([lindex [pin_box clk_core] 0] - $middle) < 15 && abs([lindex [pin_box rst_core_n] 0] - $middle) < 15} \
     "core clock and reset at the centre of the south edge"

@@ -61,8 +61,8 @@ from = ["u_readout_handshake.req_seq", "u_readout_handshake.req_op", "u_readout_
 reason = "request and answer fields stay still while their level is raised, and the other side takes them only after it has synchronized that level"
 
 # The specification's port budgets bind the functional mode. Shift mode keeps
-# the same figures. The scan ports take the slice's 300 ps, but for scan_out
-# in functional mode, which the constraints explain.
+# the same figures. The scan ports take the slice's 300 ps in shift mode and
+# a nominal 30 ps in functional mode, where the chains carry no data.
 [[timing.port]]
 name = ["tap_*"]
 modes = ["scan_shift"]
@@ -91,13 +91,20 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.030]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["scan_shift"]
 input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.100]
+output_ns = [0.0, 0.030]
 load_ff = 5.0
 
 [[timing.port]]

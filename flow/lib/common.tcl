@@ -128,6 +128,23 @@ proc flow_report {stage} {
   }
 }
 
+# Registers that the settings hold beside their pins, each with its port
+proc flow_pinned_registers {} {
+  set found {}
+  if {![info exists ::pinned_registers]} {
+    return $found
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {pattern template} $::pinned_registers {
+      if {[regsub $pattern $name $template port]} {
+        lappend found [list $inst $port]
+      }
+    }
+  }
+  return $found
+}
+
 # Keep supply pins on the strap layer only
 # Straps below it that end on the die edge would otherwise become pins that
 # the parent never joins.

@@ -78,10 +78,42 @@ proc scan_clock_root {net} {
   return unknown
 }
 
+# Snake one chain towards its scan output
+# The band nearest the port comes last and runs towards it, so the last flop,
+# whose path to the port is the longer one, stands next to the pin.
+proc scan_order {members out_port band} {
+  set block [ord::get_db_block]
+  set box [lindex [[lindex [[$block findBTerm $out_port] getBPins] 0] getBoxes] 0]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_row [expr {([$box yMin] + [$box yMax]) / 2 / $band}]
+  set sum_x 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend rows([expr {$y / $band}]) [list $inst $x]
+    incr sum_x $x
+  }
+  set bands [lsort -integer [array names rows]]
+  if {abs($port_row - [lindex $bands 0]) < abs($port_row - [lindex $bands end])} {
+    set bands [lreverse $bands]
+  }
+  set last_increasing [expr {$port_x * [llength $members] >= $sum_x}]
+  set ordered {}
+  set left [llength $bands]
+  foreach row $bands {
+    incr left -1
+    set increasing [expr {$left % 2 == 0 ? $last_increasing : !$last_increasing}]
+    foreach flop [lsort -integer [expr {$increasing ? "-increasing" : "-decreasing"}] -index 1 $rows($row)] {
+      lappend ordered [lindex $flop 0]
+    }
+  }
+  return $ordered
+}
+
 # Stitch chains by location
 # Flops of one clock are taken in bands from south to north, snaking east
-# and west, and cut into equal chains. Each clock gets chains in proportion
-# to its flops. No chain may end on a synchronizer's first stage.
+# and west, and cut into equal chains, and each chain is snaked again towards
+# its scan output. Each clock gets chains in proportion to its flops. No chain
+# may end on a synchronizer's first stage.
 proc scan_stitch {in_ports out_ports first_stage} {
   set block [ord::get_db_block]
   set band [expr {int(2.7 * [$block getDbUnitsPerMicron])}]
@@ -121,6 +153,7 @@ proc scan_stitch {in_ports out_ports first_stage} {
     set per_chain [expr {int(ceil(double([llength $ordered]) / $allotted($root)))}]
     for {set part 0} {$part < $allotted($root)} {incr part} {
       set members [lrange $ordered [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
+      set members [scan_order $members [lindex $out_ports $chain] $band]
       if {[string match $first_stage [[lindex $members end] getName]]} {
         set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
       }

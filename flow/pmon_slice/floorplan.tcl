@@ -84,22 +84,27 @@ proc snap {value grid} {
 
 # Each pair stands back to back, so both pin edges face the logic
 proc place_macro_pairs {names centres bottom} {
-  global die_width macro_pair_gap
+  global macro_pair_gap
   set pairs [expr {[llength $names] / 2}]
-  if {[llength $names] % 2 != 0 || $pairs > [llength $centres]} {
+  if {[llength $names] % 2 != 0 || $pairs != [llength $centres]} {
     error "cannot pair the macros [join $names]"
   }
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set west [[ord::get_db_block] findInst [lindex $names [expr {2 * $pair}]]]
     set east [[ord::get_db_block] findInst [lindex $names [expr {2 * $pair + 1}]]]
     set width [expr {[[$west getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set centre [expr {[lindex $centres $pair] * $die_width}]
+    set centre [lindex $centres $pair]
     set west_x [snap [expr {$centre - $macro_pair_gap / 2.0 - $width}] 0.054]
     set east_x [snap [expr {$west_x + $width + $macro_pair_gap}] 0.054]
     place_macro -macro_name [$west getName] -location [list $west_x $bottom] -orientation R0 -exact
     place_macro -macro_name [$east getName] -location [list $east_x $bottom] -orientation MY -exact
   }
 }
+
+# Cut the edges into slots
+set chain_width [expr {130 * $chain_pin_pitch}]
+set slot_space [expr {$die_width - 2.0 * $edge_margin - $chain_width - 1.0}]
+set slot_pitch [expr {$slot_space / $slot_count}]
 
 set deskew [find_macros {*}$deskew_macros]
 set counters [find_macros {*}$counter_macros]
@@ -110,10 +115,18 @@ if {[llength $deskew] == 0 || [llength $counters] == 0} {
 if {[llength $all_macros] != [llength $deskew] + [llength $counters]} {
   error "macros outside the deskew and counter groups"
 }
-place_macro_pairs $deskew $deskew_pair_centres [snap [expr {$deskew_bottom * $die_height}] 0.27]
+if {[llength $deskew] != $deskew_memories || [llength $counters] != $counter_memories} {
+  error "found [llength $deskew] deskew and [llength $counters] counter memories"
+}
+set deskew_centres [lmap share $deskew_pair_centres {expr {$share * $die_width}}]
+place_macro_pairs $deskew $deskew_centres [snap [expr {$deskew_bottom * $die_height}] 0.27]
+
+# Put the counter memories in north slot 3
+# That slot carries no feedthrough lane, only the register chain band beside
+# it, so no ft_out pin lies over a memory and the readout stays short.
 set counter_height [expr {[[[[ord::get_db_block] findInst [lindex $counters 0]] getMaster] getHeight] / double($dbu)}]
 set counter_bottom [expr {floor(($die_height - $core_margin - $counter_height) / 0.27) * 0.27}]
-place_macro_pairs $counters $counter_pair_centres $counter_bottom
+place_macro_pairs $counters [list [expr {$edge_margin + 3.5 * $slot_pitch}]] $counter_bottom
 
 # Keep logic off the pin edges
 # The strip in front of each pin edge stays free for the hold buffers that
@@ -141,9 +154,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Slot j of the north edge lies straight above slot j of the south edge, so
 # the pins of stacked slices meet across the channel. The register chain has
 # its own band at the centre-side end.
-set chain_width [expr {130 * $chain_pin_pitch}]
-set slot_space [expr {$die_width - 2.0 * $edge_margin - $chain_width - 1.0}]
-set slot_pitch [expr {$slot_space / $slot_count}]
 set pin_pitch [expr {min($slot_pin_pitch, floor($slot_pitch / $lane_width / 0.048) * 0.048)}]
 if {$pin_pitch < 0.096} {
   error "slots of [format %.2f $slot_pitch] um cannot hold $lane_width pins"

@@ -41,9 +41,10 @@ set side_pins {clk_core rst_core_n slice_id* alarm_out* scan_en scan_mode scan_i
 # Macros
 set deskew_macros {fakeregfile_128x64 u_deskew.*}
 set counter_macros {fakeregfile_* g_bank*}
+set deskew_memories 4
+set counter_memories 2
 set deskew_pair_centres {0.27 0.62}
 set deskew_bottom 0.20
-set counter_pair_centres {0.42 0.72}
 set macro_pair_gap 0.54
 set macro_halo 1.08
 set macro_pin_keepout 3.0
@@ -64,6 +65,9 @@ set sync_first_stage *.stage1*
 set place_density 0.62
 set max_slvt_share 0.35
 set setup_margin 0.0
+
+# Picture, in um a pixel
+set picture_resolution 0.2
 
 # Routing
 set min_routing_layer M2

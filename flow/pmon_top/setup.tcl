@@ -40,6 +40,17 @@ set place_density 0.55
 set max_slvt_share 0.35
 set setup_margin 0.0
 
+# Registers held beside their pins: each instance pattern gives its port,
+# and the check allows each a distance of pinned_distance from it
+set pinned_distance 10.0
+set pinned_registers {
+  {^u_alarm_return_(rx|tx)([0-3])\.edge_alarm\[([0-2])\].*$} {alarm_\1\2[\3]}
+  {^u_tick_path\.tick_input.*$} {pm_tick}
+}
+
+# Picture, in um a pixel
+set picture_resolution 0.5
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

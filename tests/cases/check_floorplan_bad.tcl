@@ -50,8 +50,35 @@ puts "case: chain"
 set count 0
 foreach inst [$block_db getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [incr count] == 1000} {
+    set chain_net [[$inst findITerm SI] getNet]
     [$inst findITerm SI] disconnect
     write_def $out_dir/check_bad/chain.def
+    [$inst findITerm SI] connect $chain_net
     break
   }
 }
+
+# Move one counter memory down to the middle of the slice
+puts "case: counter"
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match [lindex $counter_macros 1] [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {[[$block_db getDieArea] yMax] / 2}]
+    write_def $out_dir/check_bad/counter.def
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    break
+  }
+}
+
+# Drop every fourth standard cell, which takes utilization out of its band
+puts "case: utilization"
+set count 0
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock] && [incr count] % 4 == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_def $out_dir/check_bad/utilization.def
