@@ -24,7 +24,7 @@ TOP_PLACED_DEF ?= build/flow/pmon_top/4_detail_place.def
 
 include tools/tools.mk
 
-.PHONY: help designs check-designs check-function early-slice early-top early ci
+.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images
 
 help:
 	@echo "designs          regenerate designs/*.json from the source folders"
@@ -36,6 +36,7 @@ help:
 	@echo "check-function   sign-off lock, design and bench checks of both levels"
 	@echo "early-slice      early sign-off of the slice constraints"
 	@echo "early-top        early sign-off of the top constraints"
+	@echo "images           the README's layout picture from the placed slice"
 	@echo "ci               what continuous integration runs"
 
 # design descriptions
@@ -107,12 +108,36 @@ check-designs:
 	diff -r designs build/designs || { echo "designs: out of step with the source folders, run make designs"; exit 1; }
 	@echo "designs: in step with the source folders"
 
-# Continuous integration. The placed netlist is looked for only once the
-# placement has run, so the test stands in the shell.
+# The README's picture, from the placed slice
+images: picture-slice
+	mkdir -p doc/images
+	convert $(SLICE_OUT)/reports/4_detail_place.png -resize 400x -colors 64 doc/images/pmon_slice.png
+	@echo "images: doc/images/pmon_slice.png from $(SLICE_OUT)/reports/4_detail_place.png"
+
+# Continuous integration. The sign-off checks of the sources and the layout
+# steps run side by side, each on its own threads, and each writes a log of
+# its own in build/ci. The placed netlist is proved equal to the RTL, so the
+# equivalence waits for the placement.
+CI_CHECKS ?= lock,design,bench,mutants
+
 ci:
 	$(MAKE) check-designs
-	$(MAKE) check-function
-	$(MAKE) synth-slice synth-top
-	$(MAKE) ci-place-slice
-	$(MAKE) early-slice early-top
-	$(MAKE) equiv-slice NETLIST=$$(test -f $(SLICE_PLACED_NETLIST) && echo $(SLICE_PLACED_NETLIST) || echo $(SLICE_SYNTH))
+	mkdir -p build/ci
+	$(MAKE) -j 3 --no-print-directory ci-function-pmon_slice ci-function-pmon_top ci-layout; \
+	  status=$$?; \
+	  for log in build/ci/*.log; do echo "== $$log"; grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF|^ci:|^check:|^check-floorplan|^equivalence:|FAIL" $$log | tail -40; done; \
+	  exit $$status
+
+ci-function-%:
+	@echo "ci: sign-off checks $(CI_CHECKS) of $*, log in build/ci/function-$*.log"
+	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-function/$* > build/ci/function-$*.log 2>&1 || { tail -30 build/ci/function-$*.log; exit 1; }
+	@tail -3 build/ci/function-$*.log
+
+ci-layout:
+	@echo "ci: synthesis, placement, early sign-off, floorplan check and equivalence, log in build/ci/layout.log"
+	{ $(MAKE) --no-print-directory synth-slice synth-top && \
+	  $(MAKE) --no-print-directory ci-place-slice && \
+	  $(MAKE) --no-print-directory place-slice check-floorplan-slice check-floorplan-test && \
+	  $(MAKE) --no-print-directory early-slice early-top && \
+	  $(MAKE) --no-print-directory equiv-slice NETLIST=$(SLICE_PLACED_NETLIST); } > build/ci/layout.log 2>&1 || { tail -40 build/ci/layout.log; exit 1; }
+	@echo "ci: layout steps passed"

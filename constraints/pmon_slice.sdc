@@ -102,8 +102,11 @@ set_budget output [get_ports {alarm_out[*]}] 450
 set_budget input [get_ports {slice_id[*]}] 300
 
 # scan chains
+# The row 1 chain ends run about 650 um to the top's north-edge scan pins, so
+# scan_out leaves the slice within 262 ps of the clock to keep that run
+# inside one functional period.
 set_budget input [get_ports {scan_in[*]}] 300
-set_budget output [get_ports {scan_out[*]}] 300
+set_budget output [get_ports {scan_out[*]}] 600
 
 # reset
 # rst_core_n is asynchronous and reaches only the first stage of the reset

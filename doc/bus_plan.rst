@@ -12,7 +12,7 @@ Rows and slots
 
 Rows 1 to 4 hold clients 0 to 3 from south to north. The west column holds the
 RX slices (R0), the east column the TX slices (MY). Each slice edge is cut into
-four slots of 28.5 um. In the slice's own frame slot 0 is at the west end, so
+four slots of 36.2 um. In the slice's own frame slot 0 is at the west end, so
 in the mirrored east column slot 0 is at the east end, and in both columns
 slot 3 is next to the centre channel.
 

@@ -56,7 +56,8 @@ serious finding is covered by a named testbench run or flow run.
      - serious
      - Slices of about 114 x 122 um, flush with the long edges, a 12 um
        centre channel, and those cells as their own lines in the area table.
-     - first synthesis and placement of the slice, recorded in runs/
+     - runs synth-1 (49,600 cells a slice) and slice-place-5 (outline
+       derived again, 44.5% after placement)
    * - R5
      - With 180 ns of skew a tick splits rounds, so frames of one half
        interleave with the other's and the two directions of a client split
@@ -77,7 +78,8 @@ serious finding is covered by a named testbench run or flow run.
      - minor
      - Lanes run vertically on M5 (M3 away from the memories) and shift on
        M4 and M6; strap positions over each memory are reserved first.
-     - slice placement run, recorded in runs/
+     - run slice-place-4 puts the counter memories in north slot 3, under
+       no lane; routing not run yet
 
 Review of the specification
 ---------------------------
@@ -130,7 +132,7 @@ the same way, by a reviewer given only the requirements and the changed plan.
        each, not 400 in all.
      - serious
      - The outline is derived from the first synthesis and placement.
-     - first synthesis and placement of the slice, recorded in runs/
+     - runs synth-1 and slice-place-5: 144.72 x 163.62 um at 44.5%
    * - S5
      - Sixteen entries a lane do not hold 180 ns of skew once chunk
        quantization (up to 14.2 cycles), slot arbitration and the read

@@ -110,11 +110,11 @@ size (section Levels and partitions).
 Floorplan
 ---------
 
-The die is 240 um wide and 610 um tall (aspect 2.54), the column left between
-the client SerDes and the line DSP. The slices stand in two columns of four
-rows, clients 0 to 3 from south to north. RX slices are in the west column in
-their own orientation (R0) and TX slices in the east column mirrored (MY), so
-that every slice's centre side faces the centre channel. The slices stand
+The die is 301.32 um wide and 764.10 um tall (aspect 2.54), the column left
+between the client SerDes and the line DSP. The slices stand in two columns of
+four rows, clients 0 to 3 from south to north. RX slices are in the west column
+in their own orientation (R0) and TX slices in the east column mirrored (MY),
+so that every slice's centre side faces the centre channel. The slices stand
 flush with the die's long edges, which carry no pins.
 
 .. list-table::
@@ -124,23 +124,30 @@ flush with the die's long edges, which carry no pins.
      - Size
      - Derivation
    * - slice
-     - 114 x 122 um
-     - 6,350 um2 of cells and memories at 46% utilization
+     - 144.72 x 163.62 um
+     - 10,450 um2 of placed cells and memories at 44.5% (46% target, before
+       the clock tree and hold buffers)
    * - centre channel
-     - 12 um
-     - 240 - 2 x 114
+     - 11.88 um
+     - 301.32 - 2 x 144.72
    * - channels between rows
-     - 12 um
-     - three channels of plain wires, repeaters and tie cells
+     - 9.18 um
+     - plain wires, repeaters and tie cells, on the 4.32 um row grid of the
+       slices
    * - south region
-     - 50 um
+     - 51.84 um
      - tap stations, crossing and alarm return
    * - north region
-     - 36 um
+     - 30.24 um
      - fabric logic, readout masters, tick input
    * - die height
-     - 610 um
-     - 50 + 4 x 122 + 3 x 12 + 36
+     - 764.10 um
+     - 51.84 + 4 x 163.62 + 3 x 9.18 + 30.24
+
+The first plan was a die of 240 x 610 um with 114 x 122 um slices, for the
+planned 26,000 cells a slice. The first synthesis gave 49,600 cells and 12,000
+flops a slice (runs/synth-1.rst), and the outline was derived again from it
+at the same utilization and aspect.
 
 Slice area
 ~~~~~~~~~~
@@ -149,30 +156,40 @@ Slice area
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - scan flops, 6,500 at 0.36
-     - 2,370
-   * - other cells, 19,500 at 0.09
+     - First estimate (um2)
+     - Measured (um2)
+   * - flops: 6,500 planned, 12,000 built
+     - 2,370 (scan flops at 0.36)
+     - 7,302 for all cells, from synthesis
+   * - other cells: 19,500 planned, 37,600 built
      - 1,730
+     - 
    * - feedthrough repeaters, 501 lanes
      - 60 to 120
-   * - hold buffers at macro inputs, about 400
+     - in the placed figure
+   * - hold buffers at memory inputs
      - 25 to 40
+     - not built yet
    * - clock tree buffers
      - 35
-   * - memories, four 8.36 x 33.6 and four 8.36 x 28
-     - 2,060
-   * - total
-     - about 6,350, or 45.7% of 13,900
+     - not built yet
+   * - memories: four deskew and two counter 128x64 (8.36 x 33.6 each)
+     - 2,060 (eight)
+     - 1,685
+   * - total after placement
+     - about 6,350, 45.7% of 13,900
+     - 10,450, 44.5% of 23,679
 
-These are first estimates. The outline is derived again from the first
-synthesis and placement, and the result is recorded in runs/.
+The measured cell figure comes from synthesis (synth-1), with plain flops, and
+the total from placement (slice-place-5), with scan flops, port buffers and
+repair. The hold buffers and the clock tree add to the placed figure, so
+placement is held a little under the 46% target.
 
 Inside the slice the deskew memories stand in the lower half and the counter
-memories near the north edge, beside the register chain. Every memory pin is on
-one edge (M4) and faces the logic, with room for about five hold buffers an
-input, because a flop that drives a memory input directly misses its 50 ps hold
-by about 18 ps at the fast corner.
+memories near the north edge, in north slot 3 beside the register chain, the
+only north slot that carries no lane. Every memory pin is on one edge (M4) and
+faces the logic, with room for hold buffers, because a flop that drives a
+memory input directly misses its 50 ps hold by about 18 ps at the fast corner.
 
 Edges and pins
 ~~~~~~~~~~~~~~
@@ -200,8 +217,8 @@ Edges and pins
      - AHB-Lite, ``pm_tick``, ``clk_fab``, ``rst_fab_n``, scan
      - 186
 
-A slot is a quarter of the slice width, 28.5 um. The south edge of a slice
-needs 798 pins on 2,375 M5 tracks, one in three. The bus plan (Escanaba-PMON
+A slot is a quarter of the slice width, 36.2 um. The south edge of a slice
+needs 798 pins on 3,015 M5 tracks, about one in four. The bus plan (Escanaba-PMON
 bus plan) lists every bus with its stations, layers and feedthrough ports.
 
 Tap hop
@@ -210,11 +227,10 @@ Tap hop
 Every tap reaches its slice's input register exactly three cycles after the
 south-edge register. The last hop runs from the launch register at the top of
 the south region through the feedthroughs of the lower slices. For row 4 it is
-about 500 um: 402 um upward (three slices and three channels) plus three
-sideways shifts of one slot (28.5 um each). At the slow corner a buffered
-ASAP7 wire takes about 0.65 ps a um, so the hop takes 290 to 380 ps. Each
-slice's share is about 150 um, or 100 to 120 ps with its port buffers, and the
-slice's first feedthrough budget starts from that figure.
+about 630 um: 518 um upward (three slices and three channels) plus three
+sideways shifts of one slot (36.2 um each). Each slice's share is about 200
+um, or about 150 ps with its port buffers, and the slice's feedthrough budget
+starts from that figure. The bus plan gives the budgets.
 
 Clocking
 --------

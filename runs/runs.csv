@@ -12,3 +12,5 @@ top-place-2-zero-budget,2026-12-20,eae9a2c (flow uncommitted),pmon_top,detailed 
 top-place-2,2026-12-20,eae9a2c (flow uncommitted),pmon_top,detailed placement,-8.6,-8.6,19.5,not run,not run,not kept,not kept
 slice-place-5,2026-12-20,eae9a2c (flow uncommitted),pmon_slice,detailed placement,11.0,0.0,19.2,not run,not run,10450,44.5
 top-place-3,2026-12-20,f81107a (flow uncommitted),pmon_top,detailed placement,23.9,0.0,9.4,not run,not run,191918,83.4
+place-6-slice,2026-12-20,35fd107 (slice scan_out budget uncommitted),pmon_slice,detailed placement,10.5,0.0,19.1,not run,not run,10445,44
+place-6-top,2026-12-20,35fd107 (slice scan_out budget uncommitted),pmon_top,detailed placement,107.7,0.0,9.4,not run,not run,191919,83

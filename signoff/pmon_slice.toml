@@ -79,7 +79,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.600]
 load_ff = 5.0
 
 [[timing.port]]

@@ -1,0 +1,99 @@
+# Escanaba-PMON
+
+Escanaba-PMON is the 64B/66B client monitor bank of a 400G transponder, in
+ASAP7 at 1.125 GHz. It taps the transponder's four 100GBASE-R or 40GBASE-R
+clients in both directions without touching traffic. Eight identical hardened
+slices (`pmon_slice`), one per client direction, find block lock and alignment
+on 20 PCS lanes, deskew, descramble and decode two blocks a cycle, check
+frames and their CRC-32, and count what they see in 64-bit counters that swap
+halves on the PM interval tick. The top (`pmon_top`) carries the 1,328 tap bits
+from the south edge to the slices at a fixed latency of three cycles, returns
+the alarms, distributes the tick and serves a 32-bit AHB-Lite slave on the
+fabric clock.
+
+![Placed slice](doc/images/pmon_slice.png)
+
+The design is not signed off. What is met and what is open is below; the
+open items stand in `signoff/pending` with their figures.
+
+## Targets and results
+
+Figures come from the runs named (records in `runs/`, commit in
+`runs/runs.csv`). Both levels are placed but have no clock tree and are not
+routed, so timing is with ideal clocks and estimated wires, and the memories
+have a typical-only model: every timing figure is an estimate.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | WNS +10.5 ps after placement | place-6 |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | WNS +107.7 ps after placement | place-6 |
+| scan shift | 100 MHz | WNS +802.5 ps (slice), +319.9 ps (top) | place-6 |
+| hold at FF | no violation | not run (clock tree not built) | |
+| setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints | |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | in the constraints; early sign-off PARTIAL (every check passes) | place-6 |
+| slice utilization | 46% | 44% after placement, before the clock tree and hold buffers | place-6 |
+| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | place-6 |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | not routed yet | |
+| SLVT cells | at most 35% | 5.8% slice, 1.8% top | place-6 |
+| static IR drop | 3% per rail (2% slice, 1% top) | not run | |
+| slice throughput | at least 148 Gb/s | 148.54 Gb/s, slowest slice | bench `test=workload` |
+| tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
+| alarm latency | at most 3 cycles | 2 cycles | tap latency check |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,634 a slice, 9,408 top | synth-1 |
+| memories | 64 | 48 (two counter banks a slice) | synth-1 |
+| placed slice netlist equal to the RTL | proved | proved | equivalence in `make ci` |
+
+The slice is about twice the planned size, so the die is 301.32 x 764.10 um
+rather than 240 x 610 um (plan, section Floorplan). The picture above is the
+placed slice of run place-6, made by `make images`.
+
+## Building and testing
+
+The test command, which continuous integration runs from a clean checkout:
+
+    make ci
+
+It runs the sign-off checks of the sources (`lock`, `design`, `bench`) on both
+levels, synthesizes both levels, takes the slice through global placement,
+runs the early sign-off on both levels, proves the placed slice netlist equal
+to the RTL, and holds the placed slice to the floorplan and scan targets. It
+takes about 20 minutes on 15 cores.
+
+Other targets (`make help` lists them all):
+
+| Target | What it does |
+|---|---|
+| `make synth-slice`, `make synth-top` | synthesis of each level into `build/synth/` |
+| `make place-slice`, `make place-top` | floorplan and placement of each level into `build/flow/` |
+| `make abstract-slice` | the slice's abstract LEF and timing views for the top |
+| `make check-floorplan-slice` | floorplan, pin, memory and scan checks of the placed slice |
+| `make equiv-slice NETLIST=...` | equivalence of a slice netlist with the RTL |
+| `make early-slice`, `make early-top` | early sign-off of each level's constraints |
+
+`build/` holds every generated file and is never committed.
+
+Required tools:
+
+- `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
+  signed off.
+- The synthesis, layout, simulation and equivalence tools named with their
+  versions in [tools/README.rst](tools/README.rst), which also holds every
+  command that calls them.
+- OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 platform of
+  OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the plan (specification, floorplan, clocking), the interface, the bus plan and the design review |
+| `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/`, `top/` |
+| `macros/` | simulation models of the two-port register files |
+| `model/`, `tb/` | reference model and the top-level testbench |
+| `tests/` | unit benches, the tap latency check, models and test inputs |
+| `constraints/` | SDC of each level, by mode and interface |
+| `flow/` | the layout flow: setup, floorplan, clock and ECO files per level |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design descriptions for sign-off, generated by `make designs` |
+| `runs/` | the run table and a record of each run that decided something |
