@@ -23,6 +23,8 @@ SLICE_PLACED_NETLIST ?= build/flow/pmon_slice/ci/placed.v
 TOP_PLACED_DEF ?= build/flow/pmon_top/4_detail_place.def
 
 include tools/tools.mk
+include tools/checks.mk
+include tests/checks.mk
 
 .PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images
 
@@ -36,6 +38,8 @@ help:
 	@echo "check-function   sign-off lock, design and bench checks of both levels"
 	@echo "early-slice      early sign-off of the slice constraints"
 	@echo "early-top        early sign-off of the top constraints"
+	@echo "check-scan       scan shift through every chain of the placed slice and top"
+	@echo "check-xprop      four-state runs: no control output unknown after reset"
 	@echo "images           the README's layout picture from the placed slice"
 	@echo "ci               what continuous integration runs"
 
