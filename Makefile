@@ -120,7 +120,8 @@ images: picture-slice
 
 # Continuous integration. The sign-off checks of the sources and the layout
 # steps run side by side, each on its own threads, and each writes a log of
-# its own in build/ci. The placed netlist is proved equal to the RTL, so the
+# its own in build/ci. The top's mutants take the longest, about half an
+# hour, so they get six threads. The placed netlist is proved equal to the RTL, so the
 # equivalence waits for the placement.
 CI_CHECKS ?= lock,design,bench,mutants
 
@@ -134,7 +135,7 @@ ci:
 
 ci-function-%:
 	@echo "ci: sign-off checks $(CI_CHECKS) of $*, log in build/ci/function-$*.log"
-	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-function/$* > build/ci/function-$*.log 2>&1 || { tail -30 build/ci/function-$*.log; exit 1; }
+	signoff run signoff/$*.toml -j $(if $(filter pmon_top,$*),6,$(THREADS)) --only $(CI_CHECKS) --out build/signoff-function/$* > build/ci/function-$*.log 2>&1 || { tail -30 build/ci/function-$*.log; exit 1; }
 	@tail -3 build/ci/function-$*.log
 
 ci-layout:

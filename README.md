@@ -13,8 +13,10 @@ fabric clock.
 
 ![Placed slice](doc/images/pmon_slice.png)
 
-The design is not signed off. What is met and what is open is below; the
-open items stand in `signoff/pending` with their figures.
+The design is not signed off. Both levels are synthesized and placed at full
+size with positive slack at the slow corner, and the RTL passes its testbench;
+the clock trees, routing, GDS and a whole sign-off run are still to come.
+What is met and what is open is below.
 
 ## Targets and results
 
@@ -46,6 +48,29 @@ have a typical-only model: every timing figure is an estimate.
 The slice is about twice the planned size, so the die is 301.32 x 764.10 um
 rather than 240 x 610 um (plan, section Floorplan). The picture above is the
 placed slice of run place-6, made by `make images`.
+
+## Open items and known weaknesses
+
+- No clock tree, routing, GDS, IR drop, DRC or LVS yet, so no whole
+  `signoff run` has been made at either level, and flat timing across the
+  hierarchy (including the row 4 tap hop) has not been run.
+- Hold at the fast corner was looked at only with ideal clocks: three
+  memory inputs of the slice miss by up to 3.9 ps before hold repair.
+- The memories have a typical-only timing model, so every figure that rests
+  on them is an estimate.
+- Four mutants of the slice's draw survive: the restart flush in block lock
+  and alignment (2, 26), slot 0 of the lane spacing history (27), and bit 4
+  of one frame-size pending register (8), which the bench's load does not
+  reach. The bars are met (26 of 30, 16 of 20 in control logic). The top's
+  draw catches 23 of 30 (26 needed), because the bench compares slices 1 to
+  7 on fewer counters than slice 0; it stands in `signoff/pending`.
+- With non-zero bit offsets on the 16-block skew pattern, one trial of
+  `test=skew_tick` counted one round (20 blocks) more in interval 2 on the
+  TX slice of client 0, whose traffic lags its RX slice by one cycle. The
+  committed pattern passes; whether this is a design fault or the bench's
+  one-cycle lag has not been settled.
+- The round-half rule relies on at most one tick in a skew window, which the
+  512-cycle drain guard gives.
 
 ## Building and testing
 
