@@ -38,6 +38,7 @@ slice_run = $(call flow_run,pmon_slice,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC
 top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),$(3))
 
 .PHONY: place-slice place-top abstract-slice ci-place-slice check-floorplan-slice \
+  cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
   picture-slice picture-top FORCE
 FORCE:
@@ -64,6 +65,92 @@ $(SLICE_OUT)/4_detail_place.odb: $(SLICE_OUT)/4_detail_place.sum
 	$(call slice_run,flow/detail_place.tcl,4_detail_place)
 
 place-slice: $(SLICE_OUT)/4_detail_place.odb
+
+# Slice clock tree, routing and finish
+# These stages run on a pinned thread count, since the router and repair
+# repeat a layout exactly only at the same count. It is kept from the
+# stages before them, which run at FLOW_THREADS.
+LATE_THREADS ?= 8
+LATE_LIB := flow/corners.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl flow/pmon_slice/clock.tcl
+LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
+$(foreach stage,$(LATE_STAGES),$(SLICE_OUT)/$(stage).odb) $(SLICE_OUT)/views/%: private FLOW_THREADS = $(LATE_THREADS)
+
+$(SLICE_OUT)/5_cts.sum: FORCE $(SLICE_OUT)/4_detail_place.odb
+	@$(call flow_sum,flow/cts.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/4_detail_place.odb)
+$(SLICE_OUT)/5_cts.odb: $(SLICE_OUT)/5_cts.sum
+	$(call slice_run,flow/cts.tcl,5_cts)
+
+cts-slice: $(SLICE_OUT)/5_cts.odb
+
+$(SLICE_OUT)/6_global_route.sum: FORCE $(SLICE_OUT)/5_cts.odb
+	@$(call flow_sum,flow/global_route.tcl flow/pmon_slice/route.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/5_cts.odb)
+$(SLICE_OUT)/6_global_route.odb: $(SLICE_OUT)/6_global_route.sum
+	$(call slice_run,flow/global_route.tcl,6_global_route)
+
+global-route-slice: $(SLICE_OUT)/6_global_route.odb
+
+$(SLICE_OUT)/7_route.sum: FORCE $(SLICE_OUT)/6_global_route.odb
+	@$(call flow_sum,flow/route.tcl flow/pmon_slice/route.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/6_global_route.odb)
+$(SLICE_OUT)/7_route.odb: $(SLICE_OUT)/7_route.sum
+	$(call slice_run,flow/route.tcl,7_route)
+
+route-slice: $(SLICE_OUT)/7_route.odb
+
+# The ECO extracts its own parasitics unless ECO_SPEF_DIR names the
+# parasitics folder of a sign-off run on this same routed layout.
+ECO_SPEF_DIR ?=
+
+$(SLICE_OUT)/8_eco.sum: FORCE $(SLICE_OUT)/7_route.odb
+	@$(call flow_sum,flow/eco.tcl flow/pmon_slice/eco.tcl flow/pmon_slice/route.tcl $(LATE_LIB) $(SLICE_SDC) \
+	  $(SLICE_OUT)/7_route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+$(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_eco.sum
+	$(call slice_run,flow/eco.tcl,8_eco,FLOW_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+eco-slice: $(SLICE_OUT)/8_eco.odb
+
+$(SLICE_OUT)/final.sum: FORCE $(SLICE_OUT)/8_eco.odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_slice/route.tcl flow/pmon_slice/eco.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/8_eco.odb)
+$(SLICE_OUT)/final.odb: $(SLICE_OUT)/final.sum
+	$(call slice_run,flow/finish.tcl,final)
+
+finish-slice: $(SLICE_OUT)/final.odb
+
+# Hand-off views of the routed slice, one session a corner
+SLICE_VIEWS := $(SLICE_OUT)/views/pmon_slice.lef $(SLICE_OUT)/views/pmon_slice_SS.lib \
+  $(SLICE_OUT)/views/pmon_slice_TT.lib $(SLICE_OUT)/views/pmon_slice_FF.lib
+
+$(SLICE_OUT)/views.sum: FORCE $(SLICE_OUT)/final.odb
+	@$(call flow_sum,flow/views.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl $(SLICE_SDC) $(SLICE_OUT)/final.odb)
+$(SLICE_OUT)/views/pmon_slice.lef: $(SLICE_OUT)/views.sum
+	$(call slice_run,flow/views.tcl,views)
+$(SLICE_OUT)/views/pmon_slice_%.lib: $(SLICE_OUT)/views.sum
+	$(call slice_run,flow/views.tcl,views_$*,FLOW_CORNER=$*)
+
+views-slice: $(SLICE_VIEWS)
+
+# Slice GDS
+# KLayout reads the routed DEF with the kit's cells and merges their
+# layouts. The memories have no layout in the kit, so their cells are let
+# stand empty. The technology file finds its LEFs from the DEF's folder.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_OUT)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(realpath $(SLICE_OUT))
+
+$(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.odb $(SLICE_OUT)/klayout.lyt
+	@echo "flow: pmon_slice gds"
+	GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=pmon_slice \
+	  -rd in_def=$(SLICE_OUT)/final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SLICE_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_OUT)/gds.log 2>&1 || { tail -20 $(SLICE_OUT)/gds.log; exit 1; }
+	@grep "ERROR\|WARNING" $(SLICE_OUT)/gds.log | sort | uniq -c || true
+
+gds-slice: $(SLICE_OUT)/final.gds
 
 # Slice abstract, one session a corner
 $(SLICE_OUT)/abstract.sum: FORCE $(SLICE_OUT)/4_detail_place.odb

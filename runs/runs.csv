@@ -14,3 +14,9 @@ slice-place-5,2026-12-20,eae9a2c (flow uncommitted),pmon_slice,detailed placemen
 top-place-3,2026-12-20,f81107a (flow uncommitted),pmon_top,detailed placement,23.9,0.0,9.4,not run,not run,191918,83.4
 place-6-slice,2026-12-20,35fd107 (slice scan_out budget uncommitted),pmon_slice,detailed placement,10.5,0.0,19.1,not run,not run,10445,44
 place-6-top,2026-12-20,35fd107 (slice scan_out budget uncommitted),pmon_top,detailed placement,107.7,0.0,9.4,not run,not run,191919,83
+slice-cts-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,clock tree,-29.5,-10551.4,10.0,not run,not run,not kept,46
+slice-cts-2,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,global route,-27.6,-6334.6,10.8,0,not run,10924,46.5
+slice-route-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,detailed route,-31.0,-7024.8,12.1,0,854,10969,47
+slice-route-2,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed (sign-off slack),15.8,0.0,9.7,0,0,10968,46.7
+slice-eco-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),15.8,0.0,9.3,0,0,10968,46.7
+slice-route-3,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),20.1,0.0,8.1,0,0,10916,46

@@ -1,28 +1,48 @@
 # Slice clock plan
 
-# Tree
+# Sinks
+# About 12,000 scan flops hang on clk_core, most of them behind the 206 clock
+# gates that the RTL instantiates, and the six memories take rclk and wclk
+# straight from the port.
 set clock_port clk_core
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_max_skew 30
+set clock_macro_pins {rclk wclk}
+
+# Tree
+# LVT buffers keep the insertion delay near 280 ps at SS, where the RVT tree
+# of the platform reached about 480. Leaves drive at most 20 pins within
+# 40 um, which keeps their slew near 40 ps at SS, under the kit's 60 ps clock
+# limit at the typical corner.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
 
+# Targets at SS, on placement wires
+# The mean flop latency sets what the top must balance, and the spread must
+# stay well inside the 44 ps (5% of the period) in which sign-off wants the
+# registers on port paths around the mean.
+set clock_latency_target 300
+set clock_spread_target 40
+
 # Wires
-# The platform prices clock wires at 51 ohm/um, while the trunk runs on M5
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5
 # at 19. Price the tree by its layer so that insertion delay is not overbuilt.
 set clock_wire_layer M5
 set clock_min_layer M4
 set clock_max_layer M6
 
 # Macro clock pins
-# The tree builder puts the memories on a tree of their own, clocked well
-# ahead of the flops. Their clock pins leave the net before the tree is built
-# and join the register tree after it.
-set clock_macro_pins {rclk wclk}
+# The tree builder would put the memories on a tree of their own, clocked
+# well ahead of the flops. Their clock pins leave the net before the tree is
+# built, and each memory then gets a buffer of its own, fed from the net one
+# level above the nearest ungated leaf and placed in front of its pin edge.
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffer_offset 2.0
 
-# Hold
+# Repair
 # A flop that drives a memory input misses its 50 ps hold by about 18 ps at
-# the fast corner, so hold repair needs room for about five buffers an input.
-set hold_margin 5
-set hold_buffer BUFx2_ASAP7_75t_R
+# the fast corner, and hold inside the slice reads 4 to 6 ps worse in flat
+# timing than alone, so hold is repaired to 10 ps beyond the 8 ps of
+# uncertainty that the SDC already holds.
+set clock_setup_margin 5
+set clock_hold_margin 10

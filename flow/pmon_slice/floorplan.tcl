@@ -65,6 +65,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Move the M4 tracks onto whole multiples of their pitch
+# With the platform's offset the memory pins meet M4 tracks only from
+# origins on a 2.16 um grid, and the highest such origin leaves the counter
+# memories 2 um below the north edge.
+set m4_layer [[[ord::get_db] getTech] findLayer M4]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m4_layer]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.048 -y_pitch 0.048
+
 # Place macros by query
 proc find_macros {master_pattern name_pattern} {
   set found {}
@@ -118,14 +126,25 @@ if {[llength $all_macros] != [llength $deskew] + [llength $counters]} {
 if {[llength $deskew] != $deskew_memories || [llength $counters] != $counter_memories} {
   error "found [llength $deskew] deskew and [llength $counters] counter memories"
 }
+# Put macro origins on rows and M4 tracks
+# Every memory pin is an M4 strip 24 nm tall, 60 nm above a multiple of
+# 144 nm, which the router reaches only when it lies on a track. Origins on
+# rows (0.27 um) that put the pins on the tracks recur every 2.16 um from
+# 1.62 um.
+set macro_grid 2.16
+set macro_grid_offset 1.62
+proc macro_row {y} {
+  global macro_grid macro_grid_offset
+  return [expr {$macro_grid_offset + round(($y - $macro_grid_offset) / $macro_grid) * $macro_grid}]
+}
 set deskew_centres [lmap share $deskew_pair_centres {expr {$share * $die_width}}]
-place_macro_pairs $deskew $deskew_centres [snap [expr {$deskew_bottom * $die_height}] 0.27]
+place_macro_pairs $deskew $deskew_centres [macro_row [expr {$deskew_bottom * $die_height}]]
 
 # Put the counter memories in north slot 3
 # That slot carries no feedthrough lane, only the register chain band beside
 # it, so no ft_out pin lies over a memory and the readout stays short.
 set counter_height [expr {[[[[ord::get_db_block] findInst [lindex $counters 0]] getMaster] getHeight] / double($dbu)}]
-set counter_bottom [expr {floor(($die_height - $core_margin - $counter_height) / 0.27) * 0.27}]
+set counter_bottom [macro_row [expr {$die_height - $core_margin - $counter_height - $macro_grid / 2.0}]]
 place_macro_pairs $counters [list [expr {$edge_margin + 3.5 * $slot_pitch}]] $counter_bottom
 
 # Keep logic off the pin edges
@@ -210,7 +229,7 @@ set side_pitch 0.384
 set side_y [expr {$die_height / 2.0 - [llength $side_names] / 2.0 * $side_pitch}]
 foreach name $side_names {
   place_pin -pin_name $name -layer $side_pin_layer \
-    -location [list [expr {$die_width - 0.096}] [expr {0.012 + round(($side_y - 0.012) / 0.048) * 0.048}]] \
+    -location [list [expr {$die_width - 0.096}] [expr {round($side_y / 0.048) * 0.048}]] \
     -pin_size {0.192 0.024} -force_to_die_boundary
   set side_y [expr {$side_y + $side_pitch}]
 }

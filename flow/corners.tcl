@@ -1,0 +1,97 @@
+# Two-corner sessions
+
+# Open a stage with the slow corner for setup and the fast one for hold
+# Every stage after the tree reads the SDC with the tree built, so that the
+# port budgets count from the registers' mean clock arrival.
+proc flow_open_corners {stage {tree_built 1}} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [flow_lib_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::out_dir/$stage.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  flow_timing_setup
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Read the constraints of another mode
+# Shift mode opens every clock gate and selects the scan inputs, which moves
+# the hold checks of the chains, so hold repair runs in that mode as well.
+proc flow_mode {mode} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::sdc_file
+}
+
+# Clock pins of the memories, as timing pins
+proc flow_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $::clock_macro_pins {
+      lappend pins [get_pins "[$inst getName]/$name"]
+    }
+  }
+  return $pins
+}
+
+# Clock arrival at a pin, early and late, at one corner
+proc flow_clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 1 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Clock latency and skew at each corner
+# Latency is taken midway between early and late at every flop clock pin,
+# and clock gates and memories are left out. Returns the mean and spread of
+# each corner.
+proc flow_clock_report {stage} {
+  set channel [open $::out_dir/reports/$stage.clock.rpt w]
+  set summary {}
+  set flops {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match SDFH* [get_property [$pin instance] ref_name]]} {
+      lappend flops $pin
+    }
+  }
+  foreach corner {SS FF} {
+    set times {}
+    foreach pin $flops {
+      set arrival [flow_clock_arrival $pin $corner]
+      if {[llength $arrival] == 2} {
+        lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%s: %d flop clock pins, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+    puts $channel $line
+    lappend summary [format "%s %.1f/%.1f ps" $corner $mean [expr {$high - $low}]]
+    dict set figures $corner [list $mean [expr {$high - $low}]]
+  }
+  foreach pin [flow_macro_clock_pins] {
+    foreach corner {SS FF} {
+      lassign [flow_clock_arrival $pin $corner] early late
+      puts $channel [format "%s %s: %.1f to %.1f ps" $corner [get_full_name $pin] $early $late]
+    }
+  }
+  sta::redirect_string_begin
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  set skew [sta::redirect_string_end]
+  puts $channel $skew
+  close $channel
+  puts "clock: $stage latency mean and spread [join $summary {, }]"
+  return $figures
+}
