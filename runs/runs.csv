@@ -20,3 +20,4 @@ slice-route-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,detailed route,-3
 slice-route-2,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed (sign-off slack),15.8,0.0,9.7,0,0,10968,46.7
 slice-eco-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),15.8,0.0,9.3,0,0,10968,46.7
 slice-route-3,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),20.1,0.0,8.1,0,0,10916,46
+signoff-slice-1,2026-12-20,957fdf8,pmon_slice,whole sign-off run,20.1,0.0,8.1,0,0 (deck; 25925 markers in rules stock blocks break),9134,46.7

@@ -33,11 +33,6 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "the pin is asserted asynchronously and reaches only the first stage of the two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["scan_shift"]
-reason = "in shift mode scan_mode forces the synchronizer output inactive and the synchronizer flops carry chain data"
 
 # Port budgets from the row 4 tap hop of the bus plan, derived in the slice
 # constraints. The top ties slice_id, and rst_core_n is bounded as an

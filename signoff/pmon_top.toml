@@ -3,6 +3,7 @@ design = "designs/pmon_top.json"
 
 [vars]
 slice_out = "build/flow/pmon_slice"
+slice_views = "build/flow/pmon_slice/views"
 
 [files]
 synth = "build/synth/pmon_top/synth.v"
@@ -20,9 +21,9 @@ sdc = ["constraints/pmon_top.sdc"]
 # hardened slices and the memories inside them
 [[macro]]
 name = "pmon_slice"
-lef = "$slice_out/abstract/pmon_slice.lef"
+lef = "$slice_views/pmon_slice.lef"
 gds = "$slice_out/final.gds"
-lib = { slow = "$slice_out/abstract/pmon_slice_SS.lib", typical = "$slice_out/abstract/pmon_slice_TT.lib", fast = "$slice_out/abstract/pmon_slice_FF.lib" }
+lib = { slow = "$slice_views/pmon_slice_SS.lib", typical = "$slice_views/pmon_slice_TT.lib", fast = "$slice_views/pmon_slice_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -43,11 +44,6 @@ from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
 reason = "both pins are asserted asynchronously and reach only two-stage synchronizers: each domain's reset synchronizer and the other domain's level synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n"]
-modes = ["scan_shift"]
-reason = "in shift mode scan_mode forces every synchronizer output inactive and the synchronizer flops carry chain data"
 
 # readout handshake and alarm summary
 [[crossing]]
