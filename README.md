@@ -13,31 +13,33 @@ fabric clock.
 
 ![Placed slice](doc/images/pmon_slice.png)
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with positive slack at the slow corner, and the RTL passes its testbench;
-the clock trees, routing, GDS and a whole sign-off run are still to come.
-What is met and what is open is below.
+The design is not signed off. The slice is routed, with its GDS and hand-off
+views, and its first whole sign-off run passes 24 checks, timing, DRC and LVS
+among them; the top is placed with positive slack and is being routed. The
+RTL passes its testbench. What is met and what is open is below, and the open
+sign-off items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 Figures come from the runs named (records in `runs/`, commit in
-`runs/runs.csv`). Both levels are placed but have no clock tree and are not
-routed, so timing is with ideal clocks and estimated wires, and the memories
-have a typical-only model: every timing figure is an estimate.
+`runs/runs.csv`). Slice figures come from the routed and extracted layout;
+top figures from placement with ideal clocks. The memories have a
+typical-only model, so every timing figure that touches them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | WNS +10.5 ps after placement | place-6 |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +20.1 ps, routed and extracted | signoff-slice-1 |
+| hold at FF, slice | no violation | +8.1 ps, routed and extracted | signoff-slice-1 |
 | core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | WNS +107.7 ps after placement | place-6 |
 | scan shift | 100 MHz | WNS +802.5 ps (slice), +319.9 ps (top) | place-6 |
-| hold at FF | no violation | not run (clock tree not built) | |
+| hold at FF, top | no violation | not run (top clock tree not built) | |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints | |
 | tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | in the constraints; early sign-off PARTIAL (every check passes) | place-6 |
-| slice utilization | 46% | 44% after placement, before the clock tree and hold buffers | place-6 |
+| slice utilization | 46% | 46.7% after routing | slice-route-3 |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | place-6 |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | not routed yet | |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | slice routed on M1 to M6, supply pins on M7; DRC and LVS pass; top not routed | signoff-slice-1 |
 | SLVT cells | at most 35% | 5.8% slice, 1.8% top | place-6 |
-| static IR drop | 3% per rail (2% slice, 1% top) | not run | |
+| static IR drop | 3% per rail (2% slice, 1% top) | not computed: the check stops on a locked memory power (pending) | signoff-slice-1 |
 | slice throughput | at least 148 Gb/s | 148.54 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
@@ -51,11 +53,12 @@ placed slice of run place-6, made by `make images`.
 
 ## Open items and known weaknesses
 
-- No clock tree, routing, GDS, IR drop, DRC or LVS yet, so no whole
-  `signoff run` has been made at either level, and flat timing across the
-  hierarchy (including the row 4 tap hop) has not been run.
-- Hold at the fast corner was looked at only with ideal clocks: three
-  memory inputs of the slice miss by up to 3.9 ps before hold repair.
+- The top has no clock tree, routing or GDS yet, so it has had no whole
+  `signoff run`, and flat timing across the hierarchy (including the row 4
+  tap hop) has not been run.
+- The slice's whole run fails gate simulation on one bench expectation, and
+  its power and IR checks stop on the locked power of a memory type that the
+  two-bank slice does not use (`signoff/pending`).
 - The memories have a typical-only timing model, so every figure that rests
   on them is an estimate.
 - Four mutants of the slice's draw survive: the restart flush in block lock
