@@ -35,9 +35,10 @@ flow_run = @test -n "$(LAYOUT_TOOL)" || { echo "flow: LAYOUT_TOOL is not set"; e
   echo "flow: $(1) $(6) took $$(( $$(date +%s) - start )) s"
 
 slice_run = $(call flow_run,pmon_slice,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC),$(1),$(2),$(3))
-top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),$(3))
+top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),FLOW_SLICE_DIR=$(TOP_SLICE_DIR) $(3))
 
 .PHONY: place-slice place-top abstract-slice ci-place-slice check-floorplan-slice \
+  cts-top global-route-top route-top eco-top finish-top gds-top \
   cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
   picture-slice picture-top FORCE
@@ -202,9 +203,13 @@ picture-slice: $(SLICE_OUT)/4_detail_place.odb
 	  $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(SLICE_OUT)/picture.log 2>&1
 
 # Top stages
-TOP_INPUTS := $(FLOW_LIB) flow/pmon_top/setup.tcl $(TOP_SDC) $(SLICE_ABSTRACT)
+# The top is laid out on the routed slice's views, whose clock insertion
+# delay the top's tree is balanced against.
+TOP_SLICE_DIR ?= $(SLICE_OUT)/views
+TOP_SLICE_VIEWS := $(TOP_SLICE_DIR)/pmon_slice.lef $(foreach corner,SS TT FF,$(TOP_SLICE_DIR)/pmon_slice_$(corner).lib)
+TOP_INPUTS := $(FLOW_LIB) flow/pmon_top/setup.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)
 
-$(TOP_OUT)/1_floorplan.sum: FORCE $(SLICE_ABSTRACT)
+$(TOP_OUT)/1_floorplan.sum: FORCE $(TOP_SLICE_VIEWS)
 	@$(call flow_sum,flow/floorplan.tcl flow/pmon_top/floorplan.tcl $(TOP_INPUTS) $(TOP_NETLIST))
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/1_floorplan.sum
 	$(call top_run,flow/floorplan.tcl,1_floorplan)
@@ -225,6 +230,67 @@ $(TOP_OUT)/4_detail_place.odb: $(TOP_OUT)/4_detail_place.sum
 	$(call top_run,flow/detail_place.tcl,4_detail_place)
 
 place-top: $(TOP_OUT)/4_detail_place.odb
+
+# Top clock tree, routing and finish
+# Like the slice's, these stages run on a pinned thread count, so that a
+# rerun repeats the layout exactly.
+TOP_LATE_THREADS ?= 4
+TOP_LATE_LIB := flow/corners.tcl $(TOP_INPUTS) flow/pmon_top/clock.tcl
+TOP_LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
+$(foreach stage,$(TOP_LATE_STAGES),$(TOP_OUT)/$(stage).odb): private FLOW_THREADS = $(TOP_LATE_THREADS)
+
+$(TOP_OUT)/5_cts.sum: FORCE $(TOP_OUT)/4_detail_place.odb
+	@$(call flow_sum,flow/top_cts.tcl $(TOP_LATE_LIB) $(TOP_OUT)/4_detail_place.odb)
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/5_cts.sum
+	$(call top_run,flow/top_cts.tcl,5_cts)
+
+cts-top: $(TOP_OUT)/5_cts.odb
+
+$(TOP_OUT)/6_global_route.sum: FORCE $(TOP_OUT)/5_cts.odb
+	@$(call flow_sum,flow/top_global_route.tcl flow/pmon_top/route.tcl $(TOP_LATE_LIB) $(TOP_OUT)/5_cts.odb)
+$(TOP_OUT)/6_global_route.odb: $(TOP_OUT)/6_global_route.sum
+	$(call top_run,flow/top_global_route.tcl,6_global_route)
+
+global-route-top: $(TOP_OUT)/6_global_route.odb
+
+$(TOP_OUT)/7_route.sum: FORCE $(TOP_OUT)/6_global_route.odb
+	@$(call flow_sum,flow/route.tcl flow/pmon_top/route.tcl $(TOP_LATE_LIB) $(TOP_OUT)/6_global_route.odb)
+$(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
+	$(call top_run,flow/route.tcl,7_route)
+
+route-top: $(TOP_OUT)/7_route.odb
+
+$(TOP_OUT)/8_eco.sum: FORCE $(TOP_OUT)/7_route.odb
+	@$(call flow_sum,flow/top_eco.tcl flow/pmon_top/eco.tcl flow/pmon_top/route.tcl $(TOP_LATE_LIB) \
+	  $(TOP_OUT)/7_route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+$(TOP_OUT)/8_eco.odb: $(TOP_OUT)/8_eco.sum
+	$(call top_run,flow/top_eco.tcl,8_eco,FLOW_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+eco-top: $(TOP_OUT)/8_eco.odb
+
+$(TOP_OUT)/final.sum: FORCE $(TOP_OUT)/8_eco.odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_top/route.tcl flow/pmon_top/eco.tcl $(TOP_LATE_LIB) $(TOP_OUT)/8_eco.odb)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.sum
+	$(call top_run,flow/finish.tcl,final)
+
+finish-top: $(TOP_OUT)/final.odb
+
+# Top GDS, with the routed slice's layout merged in
+TOP_SLICE_GDS ?= $(SLICE_OUT)/final.gds
+
+$(TOP_OUT)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt $(TOP_SLICE_DIR)/pmon_slice.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEFS) $(realpath $(TOP_SLICE_DIR)/pmon_slice.lef) --reference-dir $(realpath $(TOP_OUT))
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TOP_SLICE_GDS)
+	@echo "flow: pmon_top gds"
+	GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=pmon_top \
+	  -rd in_def=$(TOP_OUT)/final.def -rd in_files="$(SLICE_CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/gds.log 2>&1 || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+	@grep "ERROR\|WARNING" $(TOP_OUT)/gds.log | sort | uniq -c || true
+
+gds-top: $(TOP_OUT)/final.gds
 
 check-floorplan-top: $(TOP_OUT)/4_detail_place.odb
 	$(call top_run,scripts/check_floorplan.tcl,check_floorplan)

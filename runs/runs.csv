@@ -21,3 +21,9 @@ slice-route-2,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed (sign-off 
 slice-eco-1,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),15.8,0.0,9.3,0,0,10968,46.7
 slice-route-3,2026-12-20,e69ebb6 (flow uncommitted),pmon_slice,routed ECO (sign-off slack),20.1,0.0,8.1,0,0,10916,46
 signoff-slice-1,2026-12-20,957fdf8,pmon_slice,whole sign-off run,20.1,0.0,8.1,0,0 (deck; 25925 markers in rules stock blocks break),9134,46.7
+top-place-4,2026-12-20,957fdf8 (flow uncommitted),pmon_top,detailed placement,129.3,0.0,18.8,not run,not run,191920,83
+top-cts-1-builder,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,62.7,0.0,9.4,not run,not run,not kept,84
+top-cts-1-trunk-ss,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,26.0,0.0,7.7,not run,not run,192308,84
+top-cts-1-trunk-ff,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,33.3,0.0,7.7,not run,not run,192344,84
+top-route-1,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed (sign-off slack),-42.4,-53.2,-3.9,0,0,192455,84
+top-route-2,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed ECO (sign-off slack),15.6,0.0,11.1,0,0,192610,84

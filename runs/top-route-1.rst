@@ -10,9 +10,7 @@ cuts 0.078 um apart, and the slices' M7 straps joined to M8 likewise.
 
 Global routing ended without overflow. Six gcell edges, all at y = 45 to
 49 um just under the first row of slices, carry one wire more than their
-adjusted capacity, with free tracks beside them::
-
-  [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+adjusted capacity, with free tracks beside them.
 
 In the south region 748 nets cross the centre line, against about 660 in the
 plan: 384 on M4, 240 on M2, 227 on M6, 106 on M3 and 68 on M1, about a third
@@ -32,10 +30,10 @@ violation), but sign-off failed both checks::
         fail setup/func/SS: -0.042444 ns (at least 0), scan_in[2] to u_slice_rx0/scan_in[2]
         fail hold/func/FF: -0.003894 ns (at least 0), scan_in[13] to u_slice_rx3/scan_in[1]
 
-In the flow's own session on the final layout no path into or out of a
-slice was timed, and the slice pins had no capacitance::
+In the flow's own session on the final layout ``report_checks`` found no
+path into or out of any slice, the slice pins had no capacitance, and yet
+the slew at the worst pin was well over its limit::
 
-  [WARNING STA-9771] report_checks: no timed path runs by -from, -through and -to.
   u_slice_tx1/scan_in[3] ^ 453.84:511.44 v 448.79:486.87
 
 The two-corner sessions of the clock tree, routing, ECO and finish stages

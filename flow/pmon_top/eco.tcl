@@ -1,13 +1,18 @@
 # Top ECO settings
 
 # Parasitics
+# FLOW_ECO_SPEF_DIR names the parasitics of a sign-off run on this same
+# routed layout. Without it the ECO extracts its own.
 set eco_corners {SS FF}
-set eco_spef_dir build/signoff/pmon_top/parasitics
+set eco_spef_dir [flow_env FLOW_ECO_SPEF_DIR ""]
+
+# Nets held constant in every mode
+# Case analysis hides the scan_en and scan_mode trees from every timer,
+# while their slew still counts against the libraries' limits.
+set eco_constant_ports {scan_en scan_mode}
+
+# Cells that an ECO may move
+set eco_lock_unchanged 1
 
 # Repair
-# Hold inside a slice read 4 to 6 ps worse in flat timing than alone, so the
-# top keeps the same margin at the slice pins.
-set eco_hold_margin 6
-set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_setup_margin 0
-set eco_lock_unchanged 1

@@ -27,6 +27,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Put the M4 tracks on whole multiples of their pitch
+# The slices' centre-side pins sit on such tracks in their own frame, and
+# every row starts on a multiple of 4.32 um, so they meet the top's tracks
+# only with the same grid here.
+set m4_layer [[[ord::get_db] getTech] findLayer M4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4_layer]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.048 -y_pitch 0.048
+
 # Place the slices
 # Clients 0 to 3 stand from south to north, RX in the west column and TX
 # mirrored in the east, so every centre side faces the centre channel.
@@ -149,7 +157,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
 
 # Join the slices' M7 straps from M8
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pmon_slice} -halo 0
-add_pdn_connect -grid slices -layers {M7 M8}
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 pdngen
 flow_supply_pins_on $supply_pin_layer
 

@@ -5,10 +5,16 @@ set netlist [flow_env FLOW_NETLIST build/synth/pmon_top/synth.v]
 set sdc_file [flow_env FLOW_SDC constraints/pmon_top.sdc]
 
 # Slice views
-set slice_dir [flow_env FLOW_SLICE_DIR build/flow/pmon_slice/abstract]
+set slice_dir [flow_env FLOW_SLICE_DIR build/flow/pmon_slice/views]
 set extra_lef [list $slice_dir/pmon_slice.lef]
-foreach corner {SS FF} {
-  set extra_liberty($corner) [list $slice_dir/pmon_slice_$corner.lib]
+
+# Read each corner's slice view with the cells
+# The two-corner sessions after placement read only the list of cell
+# libraries, so the view joins that list. Without it those stages left
+# every path into and out of a slice untimed.
+rename flow_lib_files flow_cell_lib_files
+proc flow_lib_files {corner} {
+  return [concat [flow_cell_lib_files $corner] [list $::slice_dir/pmon_slice_$corner.lib]]
 }
 
 # Floorplan
@@ -27,6 +33,7 @@ set north_pins {ahb_* pm_tick clk_fab rst_fab_n scan_en scan_mode scan_in* scan_
 set rail_pitch 0.54
 set m5_strap_pitch 5.4
 set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
 set m8_strap_pitch 10.8
 set m9_strap_pitch 10.8
 set m8_m9_cut_pitch 0.114
