@@ -15,29 +15,31 @@ fabric clock.
 
 The design is not signed off. The slice is routed, with its GDS and hand-off
 views, and its first whole sign-off run passes 24 checks, timing, DRC and LVS
-among them; the top is placed with positive slack and is being routed. The
-RTL passes its testbench. What is met and what is open is below, and the open
+among them. The top is routed on the slice's views with its GDS merged, and
+passes sign-off's slack and electrical checks; its whole run has not been
+made yet. The RTL passes its testbench. What is met and what is open is below, and the open
 sign-off items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 Figures come from the runs named (records in `runs/`, commit in
-`runs/runs.csv`). Slice figures come from the routed and extracted layout;
-top figures from placement with ideal clocks. The memories have a
+`runs/runs.csv`). They come from the routed and extracted layouts, except
+where placement is named; the top is timed with the slices' Liberty views,
+which leave out the paths inside a slice. The memories have a
 typical-only model, so every timing figure that touches them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +20.1 ps, routed and extracted | signoff-slice-1 |
 | hold at FF, slice | no violation | +8.1 ps, routed and extracted | signoff-slice-1 |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | WNS +107.7 ps after placement | place-6 |
-| scan shift | 100 MHz | WNS +802.5 ps (slice), +319.9 ps (top) | place-6 |
-| hold at FF, top | no violation | not run (top clock tree not built) | |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +15.6 ps, routed and extracted | top-route-2 |
+| scan shift | 100 MHz | WNS +802.5 ps (slice), +319.9 ps (top) after placement; both routed levels pass slack in this mode | place-6, signoff-slice-1, top-route-2 |
+| hold at FF, top | no violation | +11.1 ps, routed and extracted | top-route-2 |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints | |
 | tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | in the constraints; early sign-off PARTIAL (every check passes) | place-6 |
 | slice utilization | 46% | 46.7% after routing | slice-route-3 |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | place-6 |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | slice routed on M1 to M6, supply pins on M7; DRC and LVS pass; top not routed | signoff-slice-1 |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | slice routed on M1 to M6, supply pins on M7, DRC and LVS pass; top routed on M2 to M7, grid on M8 and M9, DRC and LVS not run | signoff-slice-1, top-route-2 |
 | SLVT cells | at most 35% | 5.8% slice, 1.8% top | place-6 |
 | static IR drop | 3% per rail (2% slice, 1% top) | not computed: the check stops on a locked memory power (pending) | signoff-slice-1 |
 | slice throughput | at least 148 Gb/s | 148.54 Gb/s, slowest slice | bench `test=workload` |
@@ -53,9 +55,12 @@ placed slice of run place-6, made by `make images`.
 
 ## Open items and known weaknesses
 
-- The top has no clock tree, routing or GDS yet, so it has had no whole
-  `signoff run`, and flat timing across the hierarchy (including the row 4
-  tap hop) has not been run.
+- The top has had no whole `signoff run` (its DRC, LVS, power and IR are
+  unchecked), and flat timing across the hierarchy (including the row 4 tap
+  hop) has not been run, so the slice budgets are not yet revised from it.
+- The slices' clock arrives from 68 ps early to 25 ps late against the
+  top's flops at SS, and the top carries about 6,350 hold buffers, most for
+  scan shift on chains stitched by place under a 600 ps deep tree.
 - The slice's whole run fails gate simulation on one bench expectation, and
   its power and IR checks stop on the locked power of a memory type that the
   two-bank slice does not use (`signoff/pending`).
