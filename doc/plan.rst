@@ -258,6 +258,14 @@ at the south edge centre and is balanced to the slices' clock pins against the
 slices' own insertion delay; the fabric clock enters at the north edge and
 stays in the north region.
 
+Inside a slice the tree reaches its flops about 260 ps after the clock pin at
+the slow corner (156 ps at the fast corner), and each memory has its own
+buffer one level above the nearest ungated leaf. At the top the slices' clock
+pins are kept off the top's own tree and fed by a trunk of their own up the
+centre channel, a large buffer every 150 um with one delay branch per row, so
+that each slice's flops arrive with the top's flops after the slice's own
+insertion delay. The records slice-cts-2 and top-cts-1 give the figures.
+
 Clock gates (ICG cells behind ``pmon_clock_gate``) gate every register group
 that is written on an enable, with ``scan_en`` on their test enable. Every flop
 is a scan flop. Each slice has four chains and the top four of its own, 36 at
