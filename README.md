@@ -66,12 +66,14 @@ placed slice of run place-6, made by `make images`.
   two-bank slice does not use (`signoff/pending`).
 - The memories have a typical-only timing model, so every figure that rests
   on them is an estimate.
-- Four mutants of the slice's draw survive: the restart flush in block lock
-  and alignment (2, 26), slot 0 of the lane spacing history (27), and bit 4
-  of one frame-size pending register (8), which the bench's load does not
-  reach. The bars are met (26 of 30, 16 of 20 in control logic). The top's
-  draw catches 23 of 30 (26 needed), because the bench compares slices 1 to
-  7 on fewer counters than slice 0; it stands in `signoff/pending`.
+- The mutant draws meet their bars: the slice's catches 27 of 30 (16 of 20
+  in control logic), the top's 26 of 30 (19 of 20). The survivors are the
+  restart flush in block lock and alignment, bit 4 of one frame-size pending
+  register that the bench's load does not reach, the deskew commit and the
+  bank arbiter's group pointer in control logic, a BER window count and a
+  pending update in slice copies, the interval number's top bits (65,536
+  ticks away) and a memory write clock inverted, which a simulation without
+  delays cannot see.
 - With non-zero bit offsets on the 16-block skew pattern, one trial of
   `test=skew_tick` counted one round (20 blocks) more in interval 2 on the
   TX slice of client 0, whose traffic lags its RX slice by one cycle. The
