@@ -114,8 +114,9 @@ the same way, by a reviewer given only the requirements and the changed plan.
      - serious
      - The fabric reset level is synchronized into the core domain, and the
        readout master discards the answer of a request already on a chain and
-       takes no new request until then; the core side comes out of reset in
-       step with the fabric's request state.
+       takes no new request until then. After its own reset the readout
+       master takes a request only once it has seen the request level low,
+       so a request left high by a short core reset is not replayed.
      - bench runs ``test=core_reset`` (read ``CTRL`` after the reset) and
        ``test=fabric_reset``
    * - S3
