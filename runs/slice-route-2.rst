@@ -66,5 +66,5 @@ utilization                 46%          47%          46.7%
 area (um2)                  10,840       10,968       10,968
 =========================== ============ ============ =============
 
-Not run: the routing, drc, lvs, power and ir checks of sign-off, which the
-integrator schedules.
+Not run here: the routing, drc, lvs, power and ir checks of sign-off, which a
+whole sign-off run makes.
