@@ -25,6 +25,7 @@ TOP_PLACED_DEF ?= build/flow/pmon_top/4_detail_place.def
 include tools/tools.mk
 include tools/checks.mk
 include tests/checks.mk
+include tests/flat.mk
 
 .PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images
 
@@ -40,6 +41,7 @@ help:
 	@echo "early-top        early sign-off of the top constraints"
 	@echo "check-scan       scan shift through every chain of the placed slice and top"
 	@echo "check-xprop      four-state runs: no control output unknown after reset"
+	@echo "flat-timing      flat timing of the routed top with its eight slices, at SS and FF"
 	@echo "images           the README's layout picture from the placed slice"
 	@echo "ci               what continuous integration runs"
 

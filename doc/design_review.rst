@@ -71,7 +71,8 @@ serious finding is covered by a named testbench run or flow run.
        from 400 um is too kind.
      - minor
      - The bus plan uses 500 um and about 150 um (100 to 120 ps) a slice.
-     - flat timing of the row 4 hop at both corners (not run yet)
+     - run flat-1: the row 4 hop meets setup at SS by 105.4 ps and hold at
+       FF by 164.5 ps, with each slice taking at most 134 ps of it
    * - R7
      - M6 is horizontal, so over the counter memories only M5 runs
        vertically, and it also carries their supply straps.
@@ -159,7 +160,7 @@ the same way, by a reviewer given only the requirements and the changed plan.
      - minor
      - 440 ps in and out, so that the two budgets cover the period and the
        channel.
-     - sign-off port budgets; flat timing (not run yet)
+     - sign-off port budgets; run flat-1 (every path between slices meets)
    * - S8
      - The memories' 218 ps clock-to-output is a typical figure, so memory
        paths at the slow corner are optimistic.

@@ -27,3 +27,4 @@ top-cts-1-trunk-ss,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,26.
 top-cts-1-trunk-ff,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,33.3,0.0,7.7,not run,not run,192344,84
 top-route-1,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed (sign-off slack),-42.4,-53.2,-3.9,0,0,192455,84
 top-route-2,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed ECO (sign-off slack),15.6,0.0,11.1,0,0,192610,84
+flat-1,2026-12-20,76117f1 (flat timing uncommitted),pmon_top,flat timing of both levels,17.6,0.0,9.4,not run,not run,192610,84

@@ -43,6 +43,7 @@ typical-only model, so every timing figure that touches them is an estimate.
 | SLVT cells | at most 35% | 5.8% slice, 1.8% top | place-6 |
 | static IR drop | 3% per rail (2% slice, 1% top) | not computed: the check stops on a locked memory power (pending) | signoff-slice-1 |
 | slice throughput | at least 148 Gb/s | 148.54 Gb/s, slowest slice | bench `test=workload` |
+| flat timing across both levels | closes at SS and FF | setup +17.6 ps at SS, hold +9.4 ps at FF; row 4 tap hop +105.4 ps | flat-1 |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
 | cells | 26,000 a slice, 10,000 top (estimates) | 49,634 a slice, 9,408 top | synth-1 |
@@ -56,8 +57,10 @@ placed slice of run place-6, made by `make images`.
 ## Open items and known weaknesses
 
 - The top has had no whole `signoff run` (its DRC, LVS, power and IR are
-  unchecked), and flat timing across the hierarchy (including the row 4 tap
-  hop) has not been run, so the slice budgets are not yet revised from it.
+  unchecked). Flat timing across both levels closes at both corners (run
+  flat-1), but the slice budgets have not yet been revised from it: the
+  top's own part of the tap hop is over its 110 ps budget, which the lower
+  slices' margin pays for.
 - The slices' clock arrives from 68 ps early to 25 ps late against the
   top's flops at SS, and the top carries about 6,350 hold buffers, most for
   scan shift on chains stitched by place under a 600 ps deep tree.
