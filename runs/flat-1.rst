@@ -36,8 +36,7 @@ reports are written to ``build/flat/SS`` and ``build/flat/FF``:
 
 The check fails on negative setup or hold slack, on a missing input, on a
 SPEF that cannot be read or annotates fewer than 90% of its level's nets,
-and on any
-driver whose net is annotated only in part.
+and on any driver whose net is annotated only in part.
 
 Results
 -------
@@ -147,8 +146,8 @@ Run time and memory
 -------------------
 
 On 2 threads the extraction took 6 s (0.5 GB), the SS session 75 s and the
-FF session 83 s, each 3.4 GB at most. On 1 thread the sessions took 126 and
-109 s. A run with ``link_design -hier`` gave the same figures at SS.
+FF session 83 s, each 3.4 GB at most. On 1 thread the sessions took 100 and
+106 s. A run with ``link_design -hier`` gave the same figures at SS.
 
 Open items
 ----------
@@ -166,3 +165,9 @@ files of the three corners are the same extraction, as are the top's. How
 the timer joins the top's and a slice's part of a net across the slice's pin
 was not inspected beyond the count of drivers annotated in part, which is
 zero.
+
+The same script was run at SS in OpenSTA as a cross-check. It read the same
+SPEF counts and found the same mean clock arrival (534.7 ps), after 13
+minutes and 8.6 GB, but its text reports came back empty inside the script
+and it stopped with ``no path through u_slice_rx3/tap_in``. Its slack was
+therefore not compared.
