@@ -84,6 +84,10 @@ placed slice of run place-6, made by `make images`.
   one-cycle lag has not been settled.
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives.
+- Flat timing takes port budgets from the mean arrival of all registers,
+  the slices' included, so the top's port paths there sit 15 to 22 ps from
+  where sign-off judges them; sign-off remains the judge of those paths. A
+  cross-check of the flat run in OpenSTA alone did not complete.
 
 ## Building and testing
 
