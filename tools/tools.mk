@@ -26,11 +26,12 @@ build/synth/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools/
 	@grep '^synthesis:' $(@D)/synth.log
 	@cat $(@D)/vt.rpt
 
-# The top reads the slow view of the slice if the layout has written one.
-# The view is no prerequisite, since that would run the slice layout.
-SLICE_SLOW_VIEW = $(wildcard build/flow/pmon_slice/abstract/pmon_slice_SS.lib)
+# The top reads the slow view of the placed slice, so that synthesis times
+# the paths into the slices. A clean build and a later one then give the
+# same netlist.
+SLICE_SLOW_VIEW := build/flow/pmon_slice/abstract/pmon_slice_SS.lib
 
-build/synth/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl
+build/synth/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
 	SYNTH_BOX_LIBS="$(SLICE_SLOW_VIEW)" SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl pmon_top $(@D) $(@D)/files.f constraints/pmon_top.sdc pmon_slice > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
