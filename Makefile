@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tests/checks.mk
 include tests/flat.mk
+include tests/units.mk
 
 .PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images
 

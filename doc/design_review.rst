@@ -152,7 +152,7 @@ the same way, by a reviewer given only the requirements and the changed plan.
      - serious
      - Readout takes at most one cycle in ten (one request on a chain, a
        round trip of ten cycles or more), so a two-bank wait is at most 141
-       cycles and the drain 411. Four banks are built.
+       cycles and the drain 411. Two banks are built.
      - pending-register sizing in the plan; event router unit bench
    * - S7
      - Register chain budgets of 300 ps in and out let both slices use 562 ps,
@@ -180,3 +180,78 @@ the same way, by a reviewer given only the requirements and the changed plan.
      - minor
      - Budgets or case analysis for each, with reasons.
      - early sign-off in CI
+
+Cases from a later review of the plan
+-------------------------------------
+
+A second review of the plan raised four cases against the design as built.
+Each was written as a directed test from the specification and run on the RTL
+without changes, and each passes. ``make check-review`` runs them. ``make
+check-review-test`` shows that each test fails on a planted fault: a readout
+master that keeps the abandoned answer, an AHB data phase flag cleared by the
+reset, a slice held in reset 30 cycles after the top, and a deskew of 16
+entries a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A frozen read, the first since a reset, waits in rx0 for the drain
+       guard when a fabric reset of four cycles clears the fabric side. The
+       slice still answers it later. The next read (another counter) carries
+       the same sequence bit, so the late answer would complete it with the
+       wrong value and OKAY. Two fabric resets in one guard, and two answers
+       merged on one response chain, are variants.
+     - serious
+     - After a fabric reset the readout master keeps the abandoned request
+       outstanding, drops its answer and starts no request until it has
+       come. A core reset clears it.
+     - bench run ``test=review_abandoned_read`` (``make check-review``)
+   * - C2
+     - A transfer in the first fabric cycle after ``rst_fab_n`` rises is
+       taken while the slave's logic is still in reset and is lost, also
+       when the address phase completes on another slave's ready while this
+       slave's ``ahb_hreadyout`` is low.
+     - serious
+     - The address phase is captured outside the reset. A captured transfer
+       holds ``ahb_hreadyout`` low until the reset has ended and is then
+       carried out.
+     - bench run ``test=review_first_fabric_cycle`` (``make check-review``)
+   * - C3
+     - Slices leave reset one or two cycles apart, so a tick in the first
+       cycles after a core reset can reach some slices in reset and leave
+       their interval numbers different for good.
+     - serious
+     - The top passes no tick until eight cycles after its own core reset
+       has ended. The first tick passed is sampled nine cycles after the
+       top's reset synchronizer releases, and a slice can leave reset up to
+       14 cycles after the top and still take it.
+     - bench run ``test=review_tick_release`` (``make check-review``)
+   * - C4
+     - With 180 ns of skew, a late lane whose blocks end one bit into a chunk
+       and PCS lane 19 sending chunks four cycles apart, sixteen entries a
+       lane overflow at 100G.
+     - serious
+     - Eighteen entries a lane at 100G and 36 at 40G. In the worst case the
+       early lane's block that reuses an entry arrives 31 cycles or more
+       after the late lane's block in that entry, and the deskew still holds
+       with 18 cycles more skew.
+     - deskew unit bench ``+case=worst`` (``make check-review``), which
+       fails with 16 entries (``make check-review-test``)
+
+Writing C2 showed a weakness of its fix. The data phase flag of the AHB
+slave has no reset, so that it can take a transfer while the synchronized
+reset is still asserted. If the flag powers up set and ``ahb_hready`` comes
+only from this slave's ``ahb_hreadyout``, the slave holds ``ahb_hreadyout``
+low through reset and then serves a transfer that no master issued. A bus
+whose ready is high during reset, as an AHB-Lite interconnect drives it
+with no slave selected, clears the flag in the first cycle. Four-state
+simulation shows the same loop as an unknown that never resolves, so the
+review runs start every register at 0. The design is not changed for it,
+and the integration note in the specification states the bus's duty.

@@ -523,8 +523,10 @@ Tick and halves
 ~~~~~~~~~~~~~~~
 
 A tick is bit 166 of ``tap_in``. It is accepted when no tick was accepted in
-the 512 cycles before it (the drain guard) and the slice is out of reset;
-otherwise it is ignored and sets ``STICKY.TICK_IGNORED``. An accepted tick:
+the 512 cycles before it (the drain guard) and the slice is out of reset. A
+tick inside the guard is ignored and sets ``STICKY.TICK_IGNORED``. A tick
+during reset is ignored and leaves no trace, since the reset clears
+``STICKY``. An accepted tick:
 
 - swaps the halves: the active half becomes frozen and the frozen half active;
 - adds one to the interval number (``INTERVAL``, 16 bits, 0 after reset);
@@ -867,7 +869,11 @@ Resets of one domain
      - The address phase is captured even while the slave's logic is in
        reset; the data phase holds ``ahb_hreadyout`` low until the reset has
        ended and then carries the transfer out. No transfer is completed while
-       the logic behind the port is in reset.
+       the logic behind the port is in reset. The bus must drive
+       ``ahb_hready`` high for at least one cycle while ``rst_fab_n`` is low,
+       as an interconnect with no slave selected does, because the data phase
+       flag has no reset and could otherwise hold ``ahb_hreadyout`` low from
+       power-up.
    * - AHB transfer that needs the core in the first cycle after a core
        reset ends
      - ERROR until the fabric side sees the core out of reset and the

@@ -3,8 +3,8 @@
 module pmon_deskew_tb;
 
   localparam int LANES = 20;
-  localparam int DEPTH_100G = 18;
-  localparam int DEPTH_40G = 36;
+  parameter int DEPTH_100G = 18;
+  parameter int DEPTH_40G = 36;
   localparam int MAX_ROUNDS = 8192;
   // marker period in blocks, shortened from 16384 to keep realignment quick
   localparam int SPACING = 64;
@@ -337,227 +337,329 @@ module pmon_deskew_tb;
     end
   endtask
 
+  // Report the first lane whose buffer is full, so that a failing run names its cause.
+  bit watch_full = 1'b0;
+  int full_lane = -1;
+
+  always @(negedge clk) begin
+    if (watch_full && full_lane < 0) begin
+      for (int s = 0; s < 2; s++) begin
+        if (dut.slot_block[s] && !dut.slot_write[s]) begin
+          full_lane = int'(dut.arrival_lane[s]);
+          $display("  buffer full on lane %0d at cycle %0d", full_lane, cycle);
+        end
+      end
+      if (dut.queue_overflow) begin
+        $display("  write queue overflow at cycle %0d", cycle);
+      end
+    end
+  end
+
+  // Worst case of 180 ns (202.5 cycles) of skew. The early lane ends its blocks on chunk
+  // boundaries and sends every odd chunk four cycles after the one before, the tap's minimum,
+  // so that block comes a period less four cycles early. The late lane ends its blocks one bit
+  // into a chunk, so each completes 65/66 of a period later still. Delays are in tenths of a cycle.
+  task automatic worst_skew(input string name, input bit forty, input int period, input int early, input int late);
+    int skews [LANES];
+    int lanes;
+    int late_x10;
+    int losses;
+    int overflows;
+    lanes = forty ? 4 : LANES;
+    late_x10 = 2025 + (period * 65 + 33) / 66;
+    $display("%s: early lane %0d bunched, lane %0d %0d.%0d cycles late", name, early, late, late_x10 / 10,
+             late_x10 % 10);
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = 1 + (p * 47) % (late_x10 / 10 - 1);
+    end
+    skews[early] = 0;
+    skews[late] = late_x10 / 10;
+
+    // change the mode with the restart, as a CTRL write does
+    @(posedge clk);
+    mode_40g <= forty;
+    restart <= 1'b1;
+    @(posedge clk);
+    restart <= 1'b0;
+    start_stream(lanes, period, skews);
+    next_time_x10[late] += longint'(late_x10 % 10);
+    bunched[early] = 1'b1;
+    overflows = overflow_count;
+    full_lane = -1;
+    watch_full = 1'b1;
+    wait_aligned(4000, name);
+    losses = loss_count;
+    wait_rounds(lanes == LANES ? 200 : 400, 8000);
+    watch_full = 1'b0;
+
+    // measure the skew that the stream really had
+    begin
+      int behind;
+      int spare;
+      int depth;
+      depth = forty ? DEPTH_40G : DEPTH_100G;
+      behind = 0;
+      spare = 1000000;
+      for (int i = 20; i < 150; i++) begin
+        if (arrival_cycle[late][i] - arrival_cycle[early][i] > behind) begin
+          behind = arrival_cycle[late][i] - arrival_cycle[early][i];
+        end
+        if (arrival_cycle[early][i + depth] - arrival_cycle[late][i] < spare) begin
+          spare = arrival_cycle[early][i + depth] - arrival_cycle[late][i];
+        end
+      end
+      $display("  lane %0d up to %0d cycles behind lane %0d, whose block %0d entries later came %0d cycles after it or more",
+               late, behind, early, depth, spare);
+    end
+    if (!aligned || loss_count != losses || overflow_count != overflows) begin
+      fail($sformatf("%s: lost alignment %0d times with %0d queue overflows, buffer full on lane %0d", name,
+                     loss_count - losses, overflow_count - overflows, full_lane));
+    end
+  endtask
+
   // scenarios
   initial begin
     int skews [LANES];
     int start_pairs;
     int start_cycle;
     int restarts_before;
+    string only_case;
+    bit ran;
 
+    if (!$value$plusargs("case=%s", only_case)) begin
+      only_case = "all";
+    end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     lanes_ready <= 1'b1;
 
-    // align 20 lanes with up to 180 ns of skew
-    $display("100G: 20 lanes, skew up to 202 cycles, tick mid-stream");
-    for (int p = 0; p < LANES; p++) begin
-      skews[p] = (p * 83 + 41) % 190;
-    end
-    skews[13] = 202;
-    skews[6] = 0;
-    start_stream(20, 144, skews);
-    wait_aligned(4000, "100G");
-    wait_rounds(40, 4000);
-    $display("  tick at cycle %0d", cycle);
-    half = !half;
-    wait_rounds(80, 4000);
-    $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
-    if (half_switches != 1) begin
-      fail($sformatf("stream switched half %0d times", half_switches));
-    end
-    expect_counts("100G", 0, 0);
-
-    // lose a lane
-    $display("100G: lane lost");
-    restarts_before = restart_count;
-    @(posedge clk);
-    lane_lost <= 1'b1;
-    @(posedge clk);
-    lane_lost <= 1'b0;
-    repeat (4) @(posedge clk);
-    if (aligned || restart_count != restarts_before + 1) begin
-      fail("lane loss did not leave the aligned state with one stream restart");
-    end
-    expected_first = -1;
-    wait_aligned(6000, "lane lost");
-    wait_rounds(30, 3000);
-    expect_counts("lane lost", 1, 0);
-
-    // starve one lane until the others overflow their buffers
-    $display("100G: lane 7 stops, buffers overflow");
-    dropped[7] = 1'b1;
-    repeat (400) @(posedge clk);
-    if (aligned) begin
-      fail("buffer overflow did not leave the aligned state");
-    end
-    dropped[7] = 1'b0;
-    expect_counts("buffer overflow", 2, 0);
-    wait_aligned(6000, "after buffer overflow");
-    wait_rounds(30, 3000);
-
-    // overfill the write queue of memory 0
-    $display("100G: write queue overflow");
-    @(posedge clk);
-    burst_step <= 0;
-    burst_cycles <= 6;
-    repeat (10) @(posedge clk);
-    expect_counts("queue overflow", 3, 1);
-    if (aligned) begin
-      fail("queue overflow did not leave the aligned state");
-    end
-    wait_aligned(6000, "after queue overflow");
-    wait_rounds(30, 3000);
-
-    // restart without counting
-    $display("100G: restart");
-    restarts_before = restart_count;
-    pulse_restart();
-    repeat (4) @(posedge clk);
-    if (aligned || restart_count != restarts_before + 1) begin
-      fail("restart did not clear the deskew with one stream restart");
-    end
-    wait_aligned(6000, "after restart");
-    wait_rounds(30, 3000);
-    expect_counts("restart", 3, 1);
-
-    // Lane 13 is 180 ns late and its blocks complete 14 cycles later still,
-    // at the end of their chunks. Lane 6 is first and sends its chunks in
-    // pairs four cycles apart, so every odd block comes about 10 cycles early.
-    $display("100G: 180 ns of skew with late blocks and bunched chunks");
-    pulse_restart();
-    for (int p = 0; p < LANES; p++) begin
-      skews[p] = 10 + (p * 53) % 180;
-    end
-    skews[6] = 0;
-    skews[13] = 203 + 14;
-    start_stream(20, 144, skews);
-    bunched[6] = 1'b1;
-    wait_aligned(4000, "180 ns");
-    wait_rounds(150, 4000);
-    if (!aligned) begin
-      fail("180 ns of skew did not stay aligned");
-    end
-    expect_counts("180 ns", 3, 1);
-
-    // skew beyond the buffer never aligns and counts nothing
-    $display("100G: 300 cycles of skew");
-    pulse_restart();
-    skews[13] = 300;
-    start_stream(20, 144, skews);
-    for (int c = 0; c < 4000; c++) begin
-      @(posedge clk);
-      if (aligned || out_valid) begin
-        fail("300 cycles of skew aligned");
-        break;
+    // +case=NAME runs one worst-case scenario alone
+    if (only_case == "all") begin
+      // align 20 lanes with up to 180 ns of skew
+      $display("100G: 20 lanes, skew up to 202 cycles, tick mid-stream");
+      for (int p = 0; p < LANES; p++) begin
+        skews[p] = (p * 83 + 41) % 190;
       end
-    end
-    expect_counts("excess skew", 3, 1);
+      skews[13] = 202;
+      skews[6] = 0;
+      start_stream(20, 144, skews);
+      wait_aligned(4000, "100G");
+      wait_rounds(40, 4000);
+      $display("  tick at cycle %0d", cycle);
+      half = !half;
+      wait_rounds(80, 4000);
+      $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
+      if (half_switches != 1) begin
+        fail($sformatf("stream switched half %0d times", half_switches));
+      end
+      expect_counts("100G", 0, 0);
 
-    // Make lane 0 the last of every round and fourth in its write queue, so the round must wait for the queue.
-    $display("100G: latest lane behind a full write queue");
-    pulse_restart();
-    for (int p = 0; p < LANES; p++) begin
-      skews[p] = (p * 7) % 100;
-    end
-    skews[4] = 150;
-    skews[8] = 150;
-    skews[12] = 150;
-    skews[16] = 150;
-    skews[0] = 151;
-    start_stream(20, 144, skews);
-    wait_aligned(3000, "queued lane");
-    wait_rounds(60, 3000);
-    expect_counts("queued lane", 3, 1);
+      // lose a lane
+      $display("100G: lane lost");
+      restarts_before = restart_count;
+      @(posedge clk);
+      lane_lost <= 1'b1;
+      @(posedge clk);
+      lane_lost <= 1'b0;
+      repeat (4) @(posedge clk);
+      if (aligned || restart_count != restarts_before + 1) begin
+        fail("lane loss did not leave the aligned state with one stream restart");
+      end
+      expected_first = -1;
+      wait_aligned(6000, "lane lost");
+      wait_rounds(30, 3000);
+      expect_counts("lane lost", 1, 0);
 
-    // 40G with four lanes
-    $display("40G: 4 lanes, skew up to 200 cycles, tick mid-stream");
-    @(posedge clk);
-    mode_40g <= 1'b1;
-    restart <= 1'b1;
-    @(posedge clk);
-    restart <= 1'b0;
-    half_switches = 0;
-    skews[0] = 120;
-    skews[1] = 0;
-    skews[2] = 200;
-    skews[3] = 57;
-    start_stream(4, 72, skews);
-    wait_aligned(3000, "40G");
-    wait_rounds(100, 3000);
-    $display("  tick at cycle %0d", cycle);
-    half = !half;
-    wait_rounds(100, 3000);
-    $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
-    if (half_switches != 1) begin
-      fail($sformatf("stream switched half %0d times", half_switches));
-    end
-    expect_counts("40G", 3, 1);
+      // starve one lane until the others overflow their buffers
+      $display("100G: lane 7 stops, buffers overflow");
+      dropped[7] = 1'b1;
+      repeat (400) @(posedge clk);
+      if (aligned) begin
+        fail("buffer overflow did not leave the aligned state");
+      end
+      dropped[7] = 1'b0;
+      expect_counts("buffer overflow", 2, 0);
+      wait_aligned(6000, "after buffer overflow");
+      wait_rounds(30, 3000);
 
-    // Lane 2 is 240 cycles late at 40G, about 33 block periods.
-    $display("40G: 240 cycles of skew with bunched chunks");
-    pulse_restart();
-    skews[0] = 40;
-    skews[1] = 0;
-    skews[2] = 240;
-    skews[3] = 100;
-    start_stream(4, 72, skews);
-    bunched[1] = 1'b1;
-    wait_aligned(3000, "40G 240 cycles");
-    wait_rounds(300, 3000);
-    if (!aligned) begin
-      fail("40G with 240 cycles of skew did not stay aligned");
-    end
-    expect_counts("40G 240 cycles", 3, 1);
+      // overfill the write queue of memory 0
+      $display("100G: write queue overflow");
+      @(posedge clk);
+      burst_step <= 0;
+      burst_cycles <= 6;
+      repeat (10) @(posedge clk);
+      expect_counts("queue overflow", 3, 1);
+      if (aligned) begin
+        fail("queue overflow did not leave the aligned state");
+      end
+      wait_aligned(6000, "after queue overflow");
+      wait_rounds(30, 3000);
 
-    // two blocks every cycle, so that rounds follow back to back across both tag rows of a lane
-    $display("40G: sustained two blocks a cycle");
-    pulse_restart();
-    skews[0] = 3;
-    skews[1] = 0;
-    skews[2] = 5;
-    skews[3] = 1;
-    start_stream(4, 20, skews);
-    wait_aligned(3000, "40G sustained");
-    wait_rounds(20, 1000);
-    start_pairs = pairs_seen;
-    start_cycle = int'(cycle);
-    wait_rounds(400, 3000);
-    $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
-    if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
-      fail("the deskew does not keep up with two blocks a cycle at 40G");
-    end
-    expect_counts("40G sustained", 3, 1);
+      // restart without counting
+      $display("100G: restart");
+      restarts_before = restart_count;
+      pulse_restart();
+      repeat (4) @(posedge clk);
+      if (aligned || restart_count != restarts_before + 1) begin
+        fail("restart did not clear the deskew with one stream restart");
+      end
+      wait_aligned(6000, "after restart");
+      wait_rounds(30, 3000);
+      expect_counts("restart", 3, 1);
 
-    // Four lanes that share two slots come in consecutive cycles, which the
-    // entry lookup must forward.
-    $display("40G: one lane in consecutive cycles");
-    pulse_restart();
-    start_stream(4, 12, skews);
-    wait_aligned(3000, "40G dense");
-    wait_rounds(300, 3000);
-    expect_counts("40G dense", 3, 1);
+      // Lane 13 is 180 ns late and its blocks complete 14 cycles later still,
+      // at the end of their chunks. Lane 6 is first and sends its chunks in
+      // pairs four cycles apart, so every odd block comes about 10 cycles early.
+      $display("100G: 180 ns of skew with late blocks and bunched chunks");
+      pulse_restart();
+      for (int p = 0; p < LANES; p++) begin
+        skews[p] = 10 + (p * 53) % 180;
+      end
+      skews[6] = 0;
+      skews[13] = 203 + 14;
+      start_stream(20, 144, skews);
+      bunched[6] = 1'b1;
+      wait_aligned(4000, "180 ns");
+      wait_rounds(150, 4000);
+      if (!aligned) begin
+        fail("180 ns of skew did not stay aligned");
+      end
+      expect_counts("180 ns", 3, 1);
 
-    // two blocks every cycle
-    $display("100G: sustained two blocks a cycle");
-    @(posedge clk);
-    mode_40g <= 1'b0;
-    restart <= 1'b1;
-    @(posedge clk);
-    restart <= 1'b0;
-    for (int p = 0; p < LANES; p++) begin
-      skews[p] = p / 2 + 3 * (p % 3);
+      // skew beyond the buffer never aligns and counts nothing
+      $display("100G: 300 cycles of skew");
+      pulse_restart();
+      skews[13] = 300;
+      start_stream(20, 144, skews);
+      for (int c = 0; c < 4000; c++) begin
+        @(posedge clk);
+        if (aligned || out_valid) begin
+          fail("300 cycles of skew aligned");
+          break;
+        end
+      end
+      expect_counts("excess skew", 3, 1);
+
+      // Make lane 0 the last of every round and fourth in its write queue, so the round must wait for the queue.
+      $display("100G: latest lane behind a full write queue");
+      pulse_restart();
+      for (int p = 0; p < LANES; p++) begin
+        skews[p] = (p * 7) % 100;
+      end
+      skews[4] = 150;
+      skews[8] = 150;
+      skews[12] = 150;
+      skews[16] = 150;
+      skews[0] = 151;
+      start_stream(20, 144, skews);
+      wait_aligned(3000, "queued lane");
+      wait_rounds(60, 3000);
+      expect_counts("queued lane", 3, 1);
+
+      // 40G with four lanes
+      $display("40G: 4 lanes, skew up to 200 cycles, tick mid-stream");
+      @(posedge clk);
+      mode_40g <= 1'b1;
+      restart <= 1'b1;
+      @(posedge clk);
+      restart <= 1'b0;
+      half_switches = 0;
+      skews[0] = 120;
+      skews[1] = 0;
+      skews[2] = 200;
+      skews[3] = 57;
+      start_stream(4, 72, skews);
+      wait_aligned(3000, "40G");
+      wait_rounds(100, 3000);
+      $display("  tick at cycle %0d", cycle);
+      half = !half;
+      wait_rounds(100, 3000);
+      $display("  %0d rounds, %0d half switches", rounds_seen, half_switches);
+      if (half_switches != 1) begin
+        fail($sformatf("stream switched half %0d times", half_switches));
+      end
+      expect_counts("40G", 3, 1);
+
+      // Lane 2 is 240 cycles late at 40G, about 33 block periods.
+      $display("40G: 240 cycles of skew with bunched chunks");
+      pulse_restart();
+      skews[0] = 40;
+      skews[1] = 0;
+      skews[2] = 240;
+      skews[3] = 100;
+      start_stream(4, 72, skews);
+      bunched[1] = 1'b1;
+      wait_aligned(3000, "40G 240 cycles");
+      wait_rounds(300, 3000);
+      if (!aligned) begin
+        fail("40G with 240 cycles of skew did not stay aligned");
+      end
+      expect_counts("40G 240 cycles", 3, 1);
+
+      // two blocks every cycle, so that rounds follow back to back across both tag rows of a lane
+      $display("40G: sustained two blocks a cycle");
+      pulse_restart();
+      skews[0] = 3;
+      skews[1] = 0;
+      skews[2] = 5;
+      skews[3] = 1;
+      start_stream(4, 20, skews);
+      wait_aligned(3000, "40G sustained");
+      wait_rounds(20, 1000);
+      start_pairs = pairs_seen;
+      start_cycle = int'(cycle);
+      wait_rounds(400, 3000);
+      $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
+      if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
+        fail("the deskew does not keep up with two blocks a cycle at 40G");
+      end
+      expect_counts("40G sustained", 3, 1);
+
+      // Four lanes that share two slots come in consecutive cycles, which the
+      // entry lookup must forward.
+      $display("40G: one lane in consecutive cycles");
+      pulse_restart();
+      start_stream(4, 12, skews);
+      wait_aligned(3000, "40G dense");
+      wait_rounds(300, 3000);
+      expect_counts("40G dense", 3, 1);
+
+      // two blocks every cycle
+      $display("100G: sustained two blocks a cycle");
+      @(posedge clk);
+      mode_40g <= 1'b0;
+      restart <= 1'b1;
+      @(posedge clk);
+      restart <= 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        skews[p] = p / 2 + 3 * (p % 3);
+      end
+      start_stream(20, 100, skews);
+      wait_aligned(3000, "sustained");
+      wait_rounds(20, 1000);
+      start_pairs = pairs_seen;
+      start_cycle = int'(cycle);
+      wait_rounds(200, 3000);
+      $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
+      if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
+        fail("the deskew does not keep up with two blocks a cycle");
+      end
+      expect_counts("sustained", 3, 1);
     end
-    start_stream(20, 100, skews);
-    wait_aligned(3000, "sustained");
-    wait_rounds(20, 1000);
-    start_pairs = pairs_seen;
-    start_cycle = int'(cycle);
-    wait_rounds(200, 3000);
-    $display("  %0d pairs in %0d cycles", pairs_seen - start_pairs, int'(cycle) - start_cycle);
-    if ((pairs_seen - start_pairs) * 100 < (int'(cycle) - start_cycle) * 98) begin
-      fail("the deskew does not keep up with two blocks a cycle");
+
+    ran = only_case == "all";
+    if (only_case == "all" || only_case == "worst" || only_case == "worst_100g") begin
+      ran = 1'b1;
+      worst_skew("100G worst 180 ns", 1'b0, 144, 19, 0);
+      worst_skew("100G worst 180 ns, late lane in the early lane's memory", 1'b0, 144, 19, 15);
     end
-    expect_counts("sustained", 3, 1);
+    if (only_case == "all" || only_case == "worst" || only_case == "worst_40g") begin
+      ran = 1'b1;
+      worst_skew("40G worst 180 ns", 1'b1, 72, 3, 0);
+    end
+    if (!ran) begin
+      fail($sformatf("no scenario named %s", only_case));
+    end
 
     if (errors == 0) begin
       $display("PASS pmon_deskew_tb: %0d rounds and %0d memory words checked", rounds_seen, words_checked);

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Faulty RTL copies for the review cases
+
+set -eu
+case_name=$1
+copy=$2
+rm -rf "$copy"
+mkdir -p "$(dirname "$copy")"
+cp -r rtl "$copy"
+
+case $case_name in
+  # the deskew holds 16 blocks a lane at 100G (and 32 at 40G)
+  depth16)
+    file=$copy/slice/pmon_deskew.sv
+    sed -i -e 's/^\(  localparam int DESKEW_DEPTH_100G = \)18;/\116;/' \
+           -e 's/^\(  localparam int DESKEW_DEPTH_40G = \)36;/\132;/' "$file"
+    ;;
+  # the readout master keeps the answer of a request abandoned by a fabric reset
+  keep_answer)
+    file=$copy/top/pmon_readout_master.sv
+    sed -i "s/^\(        discard <= \)1'b1;$/\11'b0;/" "$file"
+    ;;
+  # the AHB data phase flag is cleared by the fabric reset
+  phase_reset)
+    file=$copy/top/pmon_ahb_slave.sv
+    python3 - "$file" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """    if (ahb_hready) begin
+      phase_valid <= ahb_hsel & ahb_htrans[1];
+    end
+"""
+new = """    if (!rst_n) begin
+      phase_valid <= 1'b0;
+    end else if (ahb_hready) begin
+      phase_valid <= ahb_hsel & ahb_htrans[1];
+    end
+"""
+open(path, "w").write(text.replace(old, new))
+PY
+    ;;
+  *)
+    echo "review: unknown case $case_name"
+    exit 1 ;;
+esac
+
+if cmp -s "$file" "rtl/${file#$copy/}"; then
+  echo "review: $file did not change"
+  exit 1
+fi
+echo "review: $case_name copy in $copy"
+diff "rtl/${file#$copy/}" "$file" || true
