@@ -61,14 +61,19 @@ if {!$without_drivers} {
 set_load 5 [all_outputs]
 
 # Port budgets, in ps from the mean clock arrival at the slice registers.
-# They come from the row 4 tap hop, the longest in the bus plan: the launch
-# register in the south region reaches ft_in of the row 1 slice after about
-# 110 ps, each slice passes a lane through in about 150 ps (its height plus
-# one slot of sideways shift), and each 12 um channel adds about 10 ps.
-#   ft_in:  latest at row 3, 110 + 2 x 150 + 2 x 10 = 430, budget 430
-#   ft_out: 889 - 430 - 150 - 27 (uncertainty) = 282, budget 280
-#   tap_in: latest at row 4, 430 + 150 + 10 = 590, budget 590, which leaves
-#           889 - 590 - 27 = 272 ps inside the slice, setup included
+# They come from the row 4 tap hop, the longest in the bus plan. The first
+# budgets gave the top 110 ps to reach ft_in of the row 1 slice and each
+# lower slice 150 ps and a 10 ps channel. Flat timing of both routed levels
+# (run flat-1) measured up to 215.8 ps for the top's part, so the budgets
+# were revised once to give the top 220 ps and each lower slice 140 ps:
+#   ft_in:  latest at row 3, 220 + 2 x 140 + 2 x 10 = 520, budget 520
+#   ft_out: 889 - 520 - 140 - 27 (uncertainty) = 202, budget 202
+#   tap_in: latest at row 4, 520 + 140 + 10 = 670, budget 670, which leaves
+#           889 - 670 - 27 = 192 ps inside the slice, setup included
+# A tap_in lane of rows 2 to 4 comes through the lower slices, and flat-1
+# found none earlier than 68.4 ps after the mean clock at FF. The top pads
+# the lanes into row 1, so tap_in arrives no earlier than 60 ps, and the
+# slice needs no hold buffers on its own tap lanes.
 # The register chain is registered at both ends of each 12 um channel. Input
 # and output budgets of 440 ps add up to the period plus the channel, so two
 # slices that each meet their budgets also meet the path between them. The
@@ -77,16 +82,16 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-proc set_budget {kind ports max_ps} {
+proc set_budget {kind ports max_ps {min_ps 0}} {
   upvar outside outside
-  set_${kind}_delay {*}$outside -min 0 $ports
+  set_${kind}_delay {*}$outside -min $min_ps $ports
   set_${kind}_delay {*}$outside -max $max_ps $ports
 }
 
 # tap and feedthrough lanes
-set_budget input [get_ports {tap_in[*]}] 590
-set_budget input [get_ports {ft_in[*]}] 430
-set_budget output [get_ports {ft_out[*]}] 280
+set_budget input [get_ports {tap_in[*]}] 670 60
+set_budget input [get_ports {ft_in[*]}] 520
+set_budget output [get_ports {ft_out[*]}] 202
 
 # register chain
 set_budget input [get_ports {reg_req_in[*]}] 440

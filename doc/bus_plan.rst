@@ -113,8 +113,9 @@ reserved first. About 152 lanes cross the counter memories on 696 M5 tracks
 
 The row 4 hop is the longest. With the slice outline derived from the first
 synthesis (section Floorplan of the plan) a lane crosses about 160 um of slice
-and shifts one slot sideways, about 150 ps a slice with its port buffers. The slice's first budgets, taken at the mean
-clock arrival, are in signoff/pmon_slice.toml:
+and shifts one slot sideways. The budgets are taken at the mean clock arrival
+of the slice registers and stand in signoff/pmon_slice.toml. They were revised
+once, from flat timing of both routed levels:
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +124,14 @@ clock arrival, are in signoff/pmon_slice.toml:
      - Budget
      - Derivation
    * - ``tap_in``
-     - input 590 ps
-     - launch clock-to-output and top wiring 110 ps, three lower slices at
-       150 ps and three channels at 10 ps
+     - input 670 ps, at least 60 ps
+     - the top's launch clock-to-output and wiring 220 ps, three lower
+       slices at 140 ps and three channels at 10 ps; rows 2 to 4 receive no
+       lane earlier than 68 ps after the mean clock at FF, and the top pads
+       the lanes into row 1
    * - ``ft_in`` to ``ft_out``
-     - 150 ps inside the slice
-     - input 430 ps (arrival at row 3), output 280 ps
+     - 140 ps inside the slice
+     - input 520 ps (arrival at row 3), output 202 ps
    * - ``reg_req_in``, ``reg_rsp_in``
      - input 440 ps
      - a flop in the neighbour one channel away; input and output budgets
@@ -149,6 +152,40 @@ clock arrival, are in signoff/pmon_slice.toml:
    * - ``alarm_out``
      - output 450 ps
      - down the centre channel to the alarm station
+
+Budget revision
+~~~~~~~~~~~~~~~
+
+The first budgets gave the top 110 ps to reach the row 1 slice, each lower
+slice 150 ps and its channel 10 ps, and the row 4 slice 272 ps inside, all
+with no outside delay at the fast end. Flat timing (run flat-1) found the
+top's part up to 215.8 ps and a lower slice's part with its channel at most
+133.3 ps, and the hop met setup by 105.4 ps. The slice alone, however,
+spent about 180 ps of its ``tap_in`` path at SS on four hold buffers, which
+the zero minimum had called for. The revision (run budget-1) moves 110 ps
+from the slices to the top and raises the minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Before
+     - After
+   * - top, launch register to row 1 ``ft_in``
+     - 110 ps
+     - 220 ps
+   * - lower slice, ``ft_in`` to ``ft_out``, channel aside
+     - 150 ps
+     - 140 ps
+   * - ``ft_in`` input, ``ft_out`` output
+     - 430 ps, 280 ps
+     - 520 ps, 202 ps
+   * - ``tap_in`` input, latest and earliest
+     - 590 ps, 0 ps
+     - 670 ps, 60 ps
+   * - row 4 slice inside, setup included
+     - 272 ps
+     - 192 ps
 
 Tick
 ----

@@ -60,6 +60,14 @@ read_sdc $sdc_file
 # buffers out again where hold allows.
 repair_timing -setup -setup_margin $eco_setup_margin
 
+# Repair hold at FF in both modes
+# The extracted wires can take a short scan hop below zero, which the
+# placement estimate had passed.
+repair_timing -hold -hold_margin $eco_hold_margin
+flow_mode scan_shift
+repair_timing -hold -hold_margin $eco_hold_margin
+flow_mode func
+
 # Find what changed
 set changed {}
 set touched {}

@@ -28,3 +28,6 @@ top-cts-1-trunk-ff,2026-12-20,957fdf8 (flow uncommitted),pmon_top,clock tree,33.
 top-route-1,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed (sign-off slack),-42.4,-53.2,-3.9,0,0,192455,84
 top-route-2,2026-12-20,957fdf8 (flow uncommitted),pmon_top,routed ECO (sign-off slack),15.6,0.0,11.1,0,0,192610,84
 flat-1,2026-12-20,76117f1 (flat timing uncommitted),pmon_top,flat timing of both levels,17.6,0.0,9.4,not run,not run,192610,84
+budget-1-slice,2026-12-20,1c52abd (budgets uncommitted),pmon_slice,routed (sign-off slack),11.4,0.0,9.9,not recorded,not run,10852,46
+budget-1-top,2026-12-20,1c52abd (budgets uncommitted),pmon_top,routed ECO (sign-off slack),16.4,0.0,10.7,not recorded,not run,192102,83
+flat-2,2026-12-20,1c52abd (budgets uncommitted),pmon_top,flat timing of both levels,0.0,0.0,9.4,not run,not run,192102,83

@@ -35,21 +35,21 @@ reason = "the pin is asserted asynchronously and reaches only the first stage of
 
 
 # Port budgets from the row 4 tap hop of the bus plan, derived in the slice
-# constraints. The top ties slice_id, and rst_core_n is bounded as an
-# asynchronous input instead.
+# constraints and revised once from flat timing. The top ties slice_id, and
+# rst_core_n is bounded as an asynchronous input instead.
 [[timing.port]]
 name = ["tap_in*"]
-input_ns = [0.0, 0.590]
+input_ns = [0.060, 0.670]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ft_in*"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ft_out*"]
-output_ns = [0.0, 0.280]
+output_ns = [0.0, 0.202]
 load_ff = 5.0
 
 [[timing.port]]

@@ -16,3 +16,4 @@ set eco_lock_unchanged 1
 
 # Repair
 set eco_setup_margin 0
+set eco_hold_margin 4
