@@ -772,7 +772,8 @@ Top registers and AHB
 ---------------------
 
 The AHB-Lite slave accepts 32-bit single transfers (``ahb_hsize`` = 2) of any
-burst type; ``ahb_hburst`` and ``ahb_hprot`` are ignored. Any other size, an
+burst type; ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a SEQ transfer
+is served as a NONSEQ one, so only ``ahb_htrans[1]`` is read. Any other size, an
 unmapped address (``ahb_haddr[1:0]`` not zero, or a counter number of 128 or
 more), and a write to the counter window end with the two-cycle ERROR response.
 Accesses to the top's own registers complete in one cycle with OKAY, and writes

@@ -37,7 +37,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the top's four chains after placement"
 
+# AHB inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave ignores the burst type and protection, and takes a SEQ transfer as a NONSEQ one, so only htrans[1] is read (specification, section Top registers and AHB)"
+
 # resets
+# Each slice synchronizes rst_core_n itself with its own two-stage
+# synchronizer, which the slice's own crossings check judges.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_slice_*.rst_core_n"]
+modes = ["func"]
+reason = "the reset pin of each hardened slice, which synchronizes it inside and whose crossings check covers that synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
