@@ -126,6 +126,35 @@ if {$latency > $clock_latency_target || $spread > $clock_spread_target} {
 }
 puts [format "clock: mean latency %.1f ps and spread %.1f ps at SS meet the targets" $latency $spread]
 
+# Give each memory input a net of its own
+if {[info exists memory_input_buffer]} {
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      insert_buffer -buffer_cell $memory_input_buffer -load_pins [get_pins [$inst getName]/[[$term getMTerm] getName]] \
+        -buffer_name memory_input -net_name memory_input
+      incr buffered
+    }
+  }
+  puts "clock: $buffered memory inputs buffered"
+}
+
 # Repair setup at SS and hold at FF
 repair_timing -setup -setup_margin $clock_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin

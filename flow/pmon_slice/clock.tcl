@@ -46,3 +46,11 @@ set clock_macro_buffer_offset 2.0
 # uncertainty that the SDC already holds.
 set clock_setup_margin 5
 set clock_hold_margin 10
+
+# Memory inputs
+# The memories need about 50 ps of hold at every corner. Each data, address
+# and enable input gets a buffer of its own before hold repair, so that the
+# padding stays on that branch instead of the net it shares with logic. On
+# the counter bank's add loop it had cost 164 ps at SS (run budget-1).
+set memory_input_buffer BUFx2_ASAP7_75t_R
+
