@@ -27,6 +27,18 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Leave out the edge rows
+# Their outer rails lie on the die edge, where only 7 of the 56 via stacks
+# to the straps fit. The clock root buffer in the bottom row dropped 4.5%
+# of VSS (run signoff-top-1). Without those rows the outer rails stand
+# inside the die and take every via.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == round($die_height * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Put the M4 tracks on whole multiples of their pitch
 # The slices' centre-side pins sit on such tracks in their own frame, and
 # every row starts on a multiple of 4.32 um, so they meet the top's tracks
