@@ -28,7 +28,7 @@ include tests/checks.mk
 include tests/flat.mk
 include tests/units.mk
 
-.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images
+.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff signoff
 
 help:
 	@echo "designs          regenerate designs/*.json from the source folders"
@@ -43,7 +43,12 @@ help:
 	@echo "check-scan       scan shift through every chain of the placed slice and top"
 	@echo "check-xprop      four-state runs: no control output unknown after reset"
 	@echo "flat-timing      flat timing of the routed top with its eight slices, at SS and FF"
+	@echo "check-units      every unit bench in tests/unit"
+	@echo "check-review     the directed runs of the review cases"
+	@echo "check-review-test  each review run failing on a planted fault"
 	@echo "images           the README's layout picture from the placed slice"
+	@echo "handoff          hand-off views of both routed levels in $(HANDOFF_DIR)"
+	@echo "signoff          both levels from synthesis to GDS, the sign-off command and the own checks"
 	@echo "ci               what continuous integration runs"
 
 # design descriptions
@@ -121,19 +126,69 @@ images: picture-slice
 	convert $(SLICE_OUT)/reports/4_detail_place.png -resize 400x -colors 64 doc/images/pmon_slice.png
 	@echo "images: doc/images/pmon_slice.png from $(SLICE_OUT)/reports/4_detail_place.png"
 
+# Hand-off views of both levels
+# Each level's folder holds its GDS, abstract LEF, Liberty of each corner,
+# netlist, SPEF of each corner and SDC, with a list of their sums.
+HANDOFF_DIR ?= build/handoff
+
+handoff: gds-slice views-slice gds-top views-top
+	rm -rf $(HANDOFF_DIR)
+	for level in pmon_slice pmon_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level && \
+	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
+	  cp $(FLOW_BUILD)/$$level/views/$$level.* $(FLOW_BUILD)/$$level/views/$${level}_*.lib \
+	    $(FLOW_BUILD)/$$level/views/$${level}_*.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  for kind in gds lef v sdc SS.lib TT.lib FF.lib SS.spef TT.spef FF.spef; do \
+	    ls $(HANDOFF_DIR)/$$level/$$level[._]$$kind > /dev/null || exit 1; done; \
+	done
+	cd $(HANDOFF_DIR) && find . -type f ! -name SUMS | sort | xargs md5sum > SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SUMS) views of both levels in $(HANDOFF_DIR)"
+
+# Sign-off of both levels
+# From a clean checkout this synthesizes and lays out both levels, writes
+# their hand-off views, runs the sign-off command on each level and then the
+# project's own checks on the routed layouts. Stages whose inputs have not
+# changed are kept. Every step runs even after a failure, and the target
+# fails if any did. SIGNOFF_FLAGS=--record writes the figures of both runs
+# to runs/signoff.csv.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing flat-timing-test check-scan check-scan-test \
+  check-xprop check-floorplan-slice check-floorplan-top
+
+signoff:
+	mkdir -p build/signoff-logs
+	$(MAKE) --no-print-directory synth-slice synth-top THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	for level in pmon_slice pmon_top; do \
+	  echo "signoff: $$level, log in build/signoff-logs/$$level.log"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	    > build/signoff-logs/$$level.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +fail |^ +figures|^SIGNOFF" build/signoff-logs/$$level.log || status=1; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: own check $$check, log in build/signoff-logs/$$check.log"; \
+	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=final CHECK_DEF_SLICE=$(SLICE_OUT)/final.def \
+	    CHECK_DEF_TOP=$(TOP_OUT)/final.def > build/signoff-logs/$$check.log 2>&1; then \
+	    echo "signoff: PASS $$check"; else echo "signoff: FAIL $$check"; tail -5 build/signoff-logs/$$check.log; status=1; fi; \
+	done; \
+	exit $$status
+
 # Continuous integration. The sign-off checks of the sources and the layout
 # steps run side by side, each on its own threads, and each writes a log of
-# its own in build/ci. The top's mutants take the longest, about half an
-# hour, so they get six threads. The placed netlist is proved equal to the RTL, so the
-# equivalence waits for the placement.
-CI_CHECKS ?= lock,design,bench,mutants
+# its own in build/ci. The top's mutants take the longest, so they get six
+# threads. The placed netlist is proved equal to the RTL, so the equivalence
+# waits for the placement. The unit benches and review runs take seconds and
+# go first in the layout lane.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(MAKE) check-designs
 	mkdir -p build/ci
 	$(MAKE) -j 3 --no-print-directory ci-function-pmon_slice ci-function-pmon_top ci-layout; \
 	  status=$$?; \
-	  for log in build/ci/*.log; do echo "== $$log"; grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF|^ci:|^check:|^check-floorplan|^equivalence:|FAIL" $$log | tail -40; done; \
+	  for log in build/ci/*.log; do echo "== $$log"; grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF|^ci:|^check:|^check-|^equivalence:|FAIL" $$log | tail -40; done; \
 	  exit $$status
 
 ci-function-%:
@@ -142,8 +197,9 @@ ci-function-%:
 	@tail -3 build/ci/function-$*.log
 
 ci-layout:
-	@echo "ci: synthesis, placement, early sign-off, floorplan check and equivalence, log in build/ci/layout.log"
-	{ $(MAKE) --no-print-directory synth-slice synth-top && \
+	@echo "ci: unit and review runs, synthesis, placement, early sign-off, floorplan check and equivalence, log in build/ci/layout.log"
+	{ $(MAKE) --no-print-directory check-units check-review check-review-test && \
+	  $(MAKE) --no-print-directory synth-slice synth-top && \
 	  $(MAKE) --no-print-directory ci-place-slice && \
 	  $(MAKE) --no-print-directory place-slice check-floorplan-slice check-floorplan-test && \
 	  $(MAKE) --no-print-directory early-slice early-top && \

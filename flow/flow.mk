@@ -38,7 +38,7 @@ slice_run = $(call flow_run,pmon_slice,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC
 top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),FLOW_SLICE_DIR=$(TOP_SLICE_DIR) $(3))
 
 .PHONY: place-slice place-top abstract-slice ci-place-slice check-floorplan-slice \
-  cts-top global-route-top route-top eco-top finish-top gds-top \
+  cts-top global-route-top route-top eco-top finish-top gds-top views-top \
   cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
   picture-slice picture-top FORCE
@@ -178,8 +178,13 @@ ci-place-slice: $(SLICE_OUT)/3_place.odb
 	test -f $(SLICE_PLACED_DEF) && echo "ci: wrote $(SLICE_PLACED_NETLIST) and $(SLICE_PLACED_DEF)"; \
 	exit $$status
 
+# The floorplan checks judge the placed DEF unless CHECK_DEF_SLICE or
+# CHECK_DEF_TOP names another, such as the routed one.
+CHECK_DEF_SLICE ?=
+CHECK_DEF_TOP ?=
+
 check-floorplan-slice: $(SLICE_OUT)/4_detail_place.odb
-	$(call slice_run,scripts/check_floorplan.tcl,check_floorplan)
+	$(call slice_run,scripts/check_floorplan.tcl,check_floorplan,$(if $(CHECK_DEF_SLICE),CHECK_DEF=$(CHECK_DEF_SLICE)))
 
 # The check must fail on the bad layouts that the test case makes
 check-floorplan-test: $(SLICE_OUT)/4_detail_place.odb
@@ -292,8 +297,21 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TOP_SLICE_GD
 
 gds-top: $(TOP_OUT)/final.gds
 
+# Hand-off views of the routed top, one session a corner
+TOP_VIEWS := $(TOP_OUT)/views/pmon_top.lef $(foreach corner,SS TT FF,$(TOP_OUT)/views/pmon_top_$(corner).lib)
+$(TOP_OUT)/views/%: private FLOW_THREADS = $(TOP_LATE_THREADS)
+
+$(TOP_OUT)/views.sum: FORCE $(TOP_OUT)/final.odb
+	@$(call flow_sum,flow/views.tcl $(TOP_INPUTS) $(TOP_OUT)/final.odb)
+$(TOP_OUT)/views/pmon_top.lef: $(TOP_OUT)/views.sum
+	$(call top_run,flow/views.tcl,views)
+$(TOP_OUT)/views/pmon_top_%.lib: $(TOP_OUT)/views.sum
+	$(call top_run,flow/views.tcl,views_$*,FLOW_CORNER=$*)
+
+views-top: $(TOP_VIEWS)
+
 check-floorplan-top: $(TOP_OUT)/4_detail_place.odb
-	$(call top_run,scripts/check_floorplan.tcl,check_floorplan)
+	$(call top_run,scripts/check_floorplan.tcl,check_floorplan,$(if $(CHECK_DEF_TOP),CHECK_DEF=$(CHECK_DEF_TOP)))
 
 report-top: $(TOP_OUT)/4_detail_place.odb
 	$(call top_run,flow/report.tcl,report_func,FLOW_MODE=func)

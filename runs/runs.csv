@@ -31,3 +31,6 @@ flat-1,2026-12-20,76117f1 (flat timing uncommitted),pmon_top,flat timing of both
 budget-1-slice,2026-12-20,1c52abd (budgets uncommitted),pmon_slice,routed (sign-off slack),11.4,0.0,9.9,not recorded,not run,10852,46
 budget-1-top,2026-12-20,1c52abd (budgets uncommitted),pmon_top,routed ECO (sign-off slack),16.4,0.0,10.7,not recorded,not run,192102,83
 flat-2,2026-12-20,1c52abd (budgets uncommitted),pmon_top,flat timing of both levels,0.0,0.0,9.4,not run,not run,192102,83
+slice-route-4,2026-12-20,169ec5c (flow uncommitted),pmon_slice,routed (sign-off slack),7.2,0.0,10.0,not recorded,not run,10847,46
+slice-route-4-top,2026-12-20,169ec5c (flow uncommitted),pmon_top,routed ECO (sign-off slack),11.8,0.0,11.8,not recorded,not run,not recorded,83
+flat-4,2026-12-20,169ec5c (flat timing uncommitted),pmon_top,flat timing of both levels,3.9,0.0,10.3,not run,not run,not recorded,83
