@@ -67,6 +67,13 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fab]
 
+# Flat timing with the slices' registers in the session names a register of
+# the top's own, nearest the top's mean, so that the budgets count from the
+# same clock as at the top alone.
+if {[info exists ::PMON_CORE_REFERENCE]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins $::PMON_CORE_REFERENCE]]
+}
+
 proc set_budget {kind clock ports max_ps {add {}}} {
   set_${kind}_delay {*}$clock -min 0 {*}$add $ports
   set_${kind}_delay {*}$clock -max $max_ps {*}$add $ports

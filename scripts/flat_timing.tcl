@@ -96,6 +96,39 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
 
+# Count the top's port budgets from the top's own registers
+# The constraints take the register nearest the mean clock arrival as the
+# outside clock. Flat, the slices' registers would move that mean by 15 to
+# 22 ps (run flat-1), so the register nearest the mean of the top's own
+# registers is named instead, as the top alone sees them.
+proc register_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 1 $pin}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+set top_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock clk_core] {
+  if {[string match u_slice_* [get_full_name $pin]]} {
+    continue
+  }
+  set arrival [register_arrival $pin]
+  if {$arrival ne ""} {
+    lappend top_arrivals [list [get_full_name $pin] $arrival]
+  }
+}
+if {![llength $top_arrivals]} {
+  flat_fail "no clock arrival at the top's registers"
+}
+set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals {lindex $entry 1}]] / [llength $top_arrivals]}]
+set reference [lindex [lsort -real -index 1 [lmap entry $top_arrivals \
+  {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]}]] 0 0]
+set ::PMON_CORE_REFERENCE $reference
+read_sdc $sdc_file
+puts [format "flat: port budgets from %s, %.1f ps, the top's %d registers average %.1f ps" \
+  $reference [register_arrival [get_pins $reference]] [llength $top_arrivals] $top_mean]
+
 # Give the memories the slice's derate
 # The top's constraints never name them, and they have a typical view only.
 set memories [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
@@ -211,6 +244,64 @@ foreach slice $slices {
 }
 close $channel
 
+# Check the clock at the slice boundary
+# Each slice's registers must be clocked within clock_offset_limit of the
+# top's own registers. Arrivals are taken midway between early and late at
+# every eighth register clock pin, which keeps the session short.
+set clock_offset_limit [flat_env FLAT_CLOCK_OFFSET_LIMIT 100.0]
+proc clock_arrivals {pins} {
+  set times {}
+  set index 0
+  foreach pin $pins {
+    if {$index % 8 == 0} {
+      with_output_to_variable text {report_arrival -digits 1 $pin}
+      if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    incr index
+  }
+  if {![llength $times]} {
+    flat_fail "no clock arrival at [llength $pins] register clock pins"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+set register_pins [all_registers -clock_pins -edge_triggered -clock clk_core]
+set owned [dict create top {}]
+foreach pin $register_pins {
+  set owner top
+  regexp {^(u_slice_[rt]x\d)/} [get_full_name $pin] -> owner
+  dict lappend owned $owner $pin
+}
+lassign [clock_arrivals [dict get $owned top]] top_mean top_low top_high top_count
+set channel [open $out_dir/clock_boundary.rpt w]
+puts $channel [format "%-12s %8s %10s %10s %10s %10s %10s" level samples "pin ps" "mean ps" "min ps" "max ps" "offset ps"]
+puts $channel [format "%-12s %8d %10s %10.1f %10.1f %10.1f %10s" pmon_top $top_count - $top_mean $top_low $top_high -]
+set worst_offset 0.0
+foreach slice $slices {
+  set label u_slice_$slice
+  if {![dict exists $owned $label]} {
+    flat_fail "no clk_core registers in $label"
+  }
+  lassign [clock_arrivals [dict get $owned $label]] mean low high count
+  with_output_to_variable text {report_arrival -digits 1 [get_pins $label/clk_core]}
+  set pin_arrival -
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set pin_arrival [format %.1f [expr {($early + $late) / 2.0}]]
+  }
+  set offset [expr {$mean - $top_mean}]
+  if {abs($offset) > abs($worst_offset)} {
+    set worst_offset $offset
+  }
+  set line [format "%-12s %8d %10s %10.1f %10.1f %10.1f %10.1f" $label $count $pin_arrival $mean $low $high $offset]
+  puts $channel $line
+  puts "flat: clock $line"
+}
+close $channel
+puts [format "flat: %s slice registers clocked at most %.1f ps from the top's mean of %.1f ps, limit %.1f ps" \
+  $corner $worst_offset $top_mean $clock_offset_limit]
+
 # Judge the corner
 set summary [format "flat: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   $corner $setup_wns $setup_tns $hold_wns $hold_tns]
@@ -220,5 +311,8 @@ puts $channel $summary
 close $channel
 if {$setup_wns < 0 || $hold_wns < 0} {
   flat_fail "negative slack at $corner"
+}
+if {abs($worst_offset) > $clock_offset_limit} {
+  flat_fail [format "slice registers clocked %.1f ps from the top's at %s" $worst_offset $corner]
 }
 puts "flat: PASS $corner"

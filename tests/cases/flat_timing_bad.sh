@@ -55,6 +55,9 @@ ln -sf "$(realpath "$slice_dir")"/pmon_slice.v "$out/cut_spef/pmon_slice.v"
 awk '/^\*D_NET/ { nets++ } nets <= 30000' "$slice_dir/pmon_slice_SS.spef" > "$out/cut_spef/pmon_slice_SS.spef"
 run_case cut_spef ".*pmon_slice_SS.spef annotates" FLAT_SLICE_DIR="$out/cut_spef"
 
+# Hold the slices' clock to within 1 ps of the top's
+run_case clock_offset "slice registers clocked" FLAT_CLOCK_OFFSET_LIMIT=1
+
 if [ $status -eq 0 ]; then
   echo "flat-test: the check failed every bad input"
 fi
