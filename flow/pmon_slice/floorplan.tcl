@@ -50,6 +50,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set die_width [expr {ceil($width / $width_grid) * $width_grid}]
 set die_height [expr {ceil($height / $height_grid) * $height_grid}]
+
+# Keep the planned outline
+# A netlist a few cells smaller would otherwise give a die one row lower,
+# which moves the memories off the north edge and every row of the top.
+lassign $slice_die planned_width planned_height
+if {$die_width > $planned_width || $die_height > $planned_height} {
+  error [format "the netlist needs %.3f x %.3f um, more than the planned %.3f x %.3f um" \
+    $die_width $die_height $planned_width $planned_height]
+}
+set die_width $planned_width
+set die_height $planned_height
 set outline_report [open $out_dir/reports/outline.rpt w]
 puts $outline_report [format "cells %.1f um2, scan growth %.1f, port buffers %.1f, other allowance %.1f, taps %.1f, macros %.1f" \
   $cell_area $scan_growth $port_buffers [expr {$allowance - $port_buffers}] $tap_estimate $macro_area]

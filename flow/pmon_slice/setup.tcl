@@ -40,6 +40,11 @@ set side_pins {clk_core rst_core_n slice_id* alarm_out* scan_en scan_mode scan_i
 
 # Macros
 set deskew_macros {fakeregfile_128x64 u_deskew.*}
+# Outline
+# Derived from the first synthesis and placement (plan, section Floorplan)
+# and kept from then on.
+set slice_die {144.72 163.62}
+
 set counter_macros {fakeregfile_* g_bank*}
 set deskew_memories 4
 set counter_memories 2

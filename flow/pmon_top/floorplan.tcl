@@ -164,8 +164,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Join the M5 straps to M8 by stacked vias
 # M6 and M8 both run across, so the top's own M5 straps reach the M8 straps
-# directly, with the V6 cut pitch that the rule deck wants.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+# directly, with the V6 cut pitch that the rule deck wants. A stack as tall
+# as the M8 strap made M6 landings 1.536 um tall against the deck's 640 nm
+# (M6.W.2, run signoff-top-1), so each stack takes six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
 
 # Join the slices' M7 straps from M8
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pmon_slice} -halo 0
