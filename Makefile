@@ -150,7 +150,8 @@ handoff: gds-slice views-slice gds-top views-top
 # project's own checks on the routed layouts. Stages whose inputs have not
 # changed are kept. Every step runs even after a failure, and the target
 # fails if any did. SIGNOFF_FLAGS=--record writes the figures of both runs
-# to runs/signoff.csv.
+# to runs/signoff.csv. Synthesis and layout keep their own pinned thread
+# counts, so that the layout matches a build by the separate targets.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing flat-timing-test check-scan check-scan-test \
@@ -158,7 +159,7 @@ SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing fla
 
 signoff:
 	mkdir -p build/signoff-logs
-	$(MAKE) --no-print-directory synth-slice synth-top THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory synth-slice synth-top
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	for level in pmon_slice pmon_top; do \
