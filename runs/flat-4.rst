@@ -13,12 +13,19 @@ port path that sign-off passes (run flat-3)::
   Startpoint: u_alarm_return_tx0.edge_alarm[2]$_DFF_P_  Endpoint: alarm_tx0[2]  -1.3 slack (VIOLATED)
   367.8 ^ u_slice_rx1/u_block_lock.s1_word[251]$_DFF_P_/CLK  (the reference register)
 
-The check now reads the constraints once, takes the top register nearest
-the mean of the top's own registers, and reads them again with that
-register named as the reference (``PMON_CORE_REFERENCE``, which the top's
+The check first took the top register nearest the mean of the top's own
+registers as the reference (``PMON_CORE_REFERENCE``, which the top's
 constraints honour only when it is set)::
 
   flat: port budgets from u_tap_station_tx1.cross_word[121]$_DFF_P_/CLK, 565.8 ps, the top's 4245 registers average 565.8 ps
+
+On the next layouts that choice failed the ``pm_tick`` input by 23.1 ps at
+SS where sign-off passed it by 14.8 ps: a register at the same mean
+arrival, but on another branch of the tree, takes a different share of the
+clock's variation. The reference is now the one that the top's constraints
+choose in a session of the top alone with the slices as their views
+(``scripts/top_reference.tcl``), one session a corner, and flat timing then
+read 14.8 ps on that input, as sign-off did.
 
 The check also judges the clock at the slice boundary: for each copy, the
 arrival at its clock pin and the mean, earliest and latest arrival at every

@@ -96,11 +96,10 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
 
-# Count the top's port budgets from the top's own registers
+# Count the top's port budgets from the top's own reference
 # The constraints take the register nearest the mean clock arrival as the
-# outside clock. Flat, the slices' registers would move that mean by 15 to
-# 22 ps (run flat-1), so the register nearest the mean of the top's own
-# registers is named instead, as the top alone sees them.
+# outside clock. Flat, the slices' registers would move that mean, so the
+# register that the top alone chooses (FLAT_REFERENCE_FILE) is named instead.
 proc register_arrival {pin} {
   with_output_to_variable text {report_arrival -digits 1 $pin}
   if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -108,26 +107,19 @@ proc register_arrival {pin} {
   }
   return {}
 }
-set top_arrivals {}
-foreach pin [all_registers -clock_pins -edge_triggered -clock clk_core] {
-  if {[string match u_slice_* [get_full_name $pin]]} {
-    continue
-  }
-  set arrival [register_arrival $pin]
-  if {$arrival ne ""} {
-    lappend top_arrivals [list [get_full_name $pin] $arrival]
-  }
+set reference_file [flat_env FLAT_REFERENCE_FILE ""]
+if {$reference_file eq "" || ![file isfile $reference_file]} {
+  flat_fail "no reference register of the top, FLAT_REFERENCE_FILE '$reference_file'"
 }
-if {![llength $top_arrivals]} {
-  flat_fail "no clock arrival at the top's registers"
+set channel [open $reference_file]
+set reference [string trim [read $channel]]
+close $channel
+if {[llength [get_pins -quiet $reference]] != 1} {
+  flat_fail "no pin $reference for the reference register"
 }
-set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals {lindex $entry 1}]] / [llength $top_arrivals]}]
-set reference [lindex [lsort -real -index 1 [lmap entry $top_arrivals \
-  {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]}]] 0 0]
 set ::PMON_CORE_REFERENCE $reference
 read_sdc $sdc_file
-puts [format "flat: port budgets from %s, %.1f ps, the top's %d registers average %.1f ps" \
-  $reference [register_arrival [get_pins $reference]] [llength $top_arrivals] $top_mean]
+puts [format "flat: port budgets from %s, %.1f ps" $reference [register_arrival [get_pins $reference]]]
 
 # Give the memories the slice's derate
 # The top's constraints never name them, and they have a typical view only.

@@ -20,13 +20,25 @@ $(FLAT_TOP_SPEF): $(FLAT_TOP_DIR)/final.def $(FLAT_SLICE_DIR)/pmon_slice.lef scr
 	  || { tail -20 $(FLAT_OUT)/extract_top.log; exit 1; }
 	@grep "^extract:" $(FLAT_OUT)/extract_top.log
 
+# The top's port budgets count from the register that the top's constraints
+# choose when the top is timed alone, with the slices as their views.
+$(FLAT_OUT)/%/reference.txt: $(FLAT_TOP_SPEF) $(FLAT_TOP_DIR)/final.v $(FLAT_SLICE_DIR)/pmon_slice_%.lib \
+  $(FLAT_SDC) scripts/top_reference.tcl
+	@mkdir -p $(@D)
+	@FLAT_CORNER=$* FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_REFERENCE_FILE=$@ \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/top_reference.tcl > $(@D)/reference.log 2>&1 \
+	  || { tail -20 $(@D)/reference.log; exit 1; }
+	@grep "^reference:" $(@D)/reference.log
+
 # Each corner runs in a session of its own, and both are judged before the
 # target fails.
-flat-timing: $(FLAT_TOP_SPEF)
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_OUT)/SS/reference.txt $(FLAT_OUT)/FF/reference.txt
 	@test -n "$(LAYOUT_TOOL)" || { echo "flat: LAYOUT_TOOL is not set"; exit 1; }
 	@status=0; for corner in SS FF; do \
 	  echo "flat: timing at $$corner"; start=$$(date +%s); \
 	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
+	    FLAT_REFERENCE_FILE=$(FLAT_OUT)/$$corner/reference.txt \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$$corner.log 2>&1 \
 	    || status=1; \
@@ -36,8 +48,9 @@ flat-timing: $(FLAT_TOP_SPEF)
 	exit $$status
 
 # The check must fail on a short period and on a missing SPEF
-flat-timing-test: $(FLAT_TOP_SPEF)
+flat-timing-test: $(FLAT_TOP_SPEF) $(FLAT_OUT)/SS/reference.txt
 	@test -n "$(LAYOUT_TOOL)" || { echo "flat: LAYOUT_TOOL is not set"; exit 1; }
 	@FLAT_TOOL="$(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS)" FLAT_OUT=$(FLAT_OUT)/bad \
+	  FLAT_REFERENCE_FILE=$(FLAT_OUT)/SS/reference.txt \
 	  FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=$(FLAT_SDC) tests/cases/flat_timing_bad.sh
