@@ -106,6 +106,27 @@ buffer_ports -inputs -outputs
 foreach inst $pinned {
   $inst setDoNotTouch 1
 }
+
+# Keep the port buffers
+# At the top, repair rebuffered a tap input and timing repair then took the
+# new buffer out, leaving the port on an AND gate. The nets between the
+# data ports that keep_port_buffers names and their buffers are therefore
+# left alone.
+if {[info exists keep_port_buffers]} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    foreach pattern $keep_port_buffers {
+      if {$net ne "NULL" && [string match $pattern [$bterm getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+  }
+  puts "place: $kept port nets kept as buffered"
+}
+
 repair_design
 global_connect
 

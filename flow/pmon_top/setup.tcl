@@ -17,6 +17,11 @@ proc flow_lib_files {corner} {
   return [concat [flow_cell_lib_files $corner] [list $::slice_dir/pmon_slice_$corner.lib]]
 }
 
+# Port buffers
+# The data ports keep the buffer that placement gives them. The clocks,
+# resets and scan controls fan out through trees of their own.
+set keep_port_buffers {tap_* alarm_* ahb_* pm_tick scan_in* scan_out*}
+
 # Floorplan
 set channel_width 12.0
 set south_region 50.0
