@@ -46,7 +46,7 @@ help:
 	@echo "check-units      every unit bench in tests/unit"
 	@echo "check-review     the directed runs of the review cases"
 	@echo "check-review-test  each review run failing on a planted fault"
-	@echo "images           the README's layout picture from the placed slice"
+	@echo "images           the README's layout pictures of the routed slice and top"
 	@echo "handoff          hand-off views of both routed levels in $(HANDOFF_DIR)"
 	@echo "signoff          both levels from synthesis to GDS, the sign-off command and the own checks"
 	@echo "ci               what continuous integration runs"
@@ -120,11 +120,13 @@ check-designs:
 	diff -r designs build/designs || { echo "designs: out of step with the source folders, run make designs"; exit 1; }
 	@echo "designs: in step with the source folders"
 
-# The README's picture, from the placed slice
-images: picture-slice
+# The README's pictures, of the routed slice and top
+images:
+	$(MAKE) --no-print-directory picture-slice picture-top PICTURE_STAGE=final
 	mkdir -p doc/images
-	convert $(SLICE_OUT)/reports/4_detail_place.png -resize 400x -colors 64 doc/images/pmon_slice.png
-	@echo "images: doc/images/pmon_slice.png from $(SLICE_OUT)/reports/4_detail_place.png"
+	convert $(SLICE_OUT)/reports/final.png -resize 400x -colors 64 doc/images/pmon_slice.png
+	convert $(TOP_OUT)/reports/final.png -resize x600 -colors 64 doc/images/pmon_top.png
+	@echo "images: doc/images/pmon_slice.png and pmon_top.png from the final stage of $(FLOW_BUILD)"
 
 # Hand-off views of both levels
 # Each level's folder holds its GDS, abstract LEF, Liberty of each corner,
@@ -150,19 +152,21 @@ handoff: gds-slice views-slice gds-top views-top
 # project's own checks on the routed layouts. Stages whose inputs have not
 # changed are kept. Every step runs even after a failure, and the target
 # fails if any did. SIGNOFF_FLAGS=--record writes the figures of both runs
-# to runs/signoff.csv. Synthesis and layout keep their own pinned thread
-# counts, so that the layout matches a build by the separate targets.
+# to runs/signoff.csv, and SIGNOFF_LEVELS can name one level. Synthesis and
+# layout keep their own pinned thread counts, so that the layout matches a
+# build by the separate targets.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= pmon_slice pmon_top
 SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing flat-timing-test check-scan check-scan-test \
-  check-xprop check-floorplan-slice check-floorplan-top
+  check-xprop check-xprop-test check-floorplan-slice check-floorplan-test check-floorplan-top check-floorplan-top-test
 
 signoff:
 	mkdir -p build/signoff-logs
 	$(MAKE) --no-print-directory synth-slice synth-top
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
-	for level in pmon_slice pmon_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level, log in build/signoff-logs/$$level.log"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
 	    > build/signoff-logs/$$level.log 2>&1 || status=1; \

@@ -203,8 +203,11 @@ report-slice: $(SLICE_OUT)/4_detail_place.odb
 	$(call slice_run,flow/report.tcl,report_func,FLOW_MODE=func)
 	$(call slice_run,flow/report.tcl,report_scan_shift,FLOW_MODE=scan_shift)
 
-picture-slice: $(SLICE_OUT)/4_detail_place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_slice FLOW_OUT=$(SLICE_OUT) \
+# PICTURE_STAGE names the stage drawn, the placed one unless given
+PICTURE_STAGE ?= 4_detail_place
+
+picture-slice: $(SLICE_OUT)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_slice FLOW_OUT=$(SLICE_OUT) FLOW_STAGE=$(PICTURE_STAGE) \
 	  $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(SLICE_OUT)/picture.log 2>&1
 
 # Top stages
@@ -329,8 +332,8 @@ check-floorplan-top-test: $(TOP_OUT)/4_detail_place.odb
 	@grep "FAIL" $(TOP_OUT)/check_bad/register.log
 	@echo "check-floorplan-top-test: the check failed the bad layout"
 
-picture-top: $(TOP_OUT)/4_detail_place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_top FLOW_OUT=$(TOP_OUT) \
+picture-top: $(TOP_OUT)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=pmon_top FLOW_OUT=$(TOP_OUT) FLOW_STAGE=$(PICTURE_STAGE) \
 	  $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # The placement checks must fail on constraints with known faults, and for
