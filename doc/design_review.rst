@@ -71,8 +71,9 @@ serious finding is covered by a named testbench run or flow run.
        from 400 um is too kind.
      - minor
      - The bus plan uses 500 um and about 150 um (100 to 120 ps) a slice.
-     - run flat-1: the row 4 hop meets setup at SS by 105.4 ps and hold at
-       FF by 164.5 ps, with each slice taking at most 134 ps of it
+     - runs flat-1 and flat-10: the row 4 hop meets setup at SS by 105.4
+       and then 188.8 ps, with each lower slice taking at most 134 ps and
+       then 128 ps of it
    * - R7
      - M6 is horizontal, so over the counter memories only M5 runs
        vertically, and it also carries their supply straps.
@@ -173,7 +174,8 @@ the same way, by a reviewer given only the requirements and the changed plan.
        horizontal.
      - minor
      - Alarms run on M7.
-     - top global routing (not run yet)
+     - the top is routed (runs top-route-2 and signoff-top-2); which layers
+       the alarm nets took was not inspected
    * - S10
      - Scan, reset, ``slice_id``, ``scan_en`` and ``scan_mode`` had no
        budget.
