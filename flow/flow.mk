@@ -189,7 +189,7 @@ check-floorplan-slice: $(SLICE_OUT)/4_detail_place.odb
 # The check must fail on the bad layouts that the test case makes
 check-floorplan-test: $(SLICE_OUT)/4_detail_place.odb
 	$(call slice_run,tests/cases/check_floorplan_bad.tcl,check_floorplan_bad_def)
-	@for case in pin macro chain counter utilization; do \
+	@for case in pin macro chain counter utilization slvt; do \
 	  if FLOW_BLOCK=pmon_slice FLOW_OUT=$(SLICE_OUT) CHECK_DEF=$(SLICE_OUT)/check_bad/$$case.def \
 	    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
 	    > $(SLICE_OUT)/check_bad/$$case.log 2>&1; then \

@@ -146,6 +146,24 @@ if {[info exists target_utilization]} {
   pass [format "utilization %.1f%%, no target at this level" [expr {100 * $utilization}]]
 }
 
+# Check the SLVT share
+# The specification allows at most 35% of a level's standard cells in SLVT,
+# whose masters end in _SL. Taps and fillers are not counted.
+set cells 0
+set slvt 0
+foreach inst [$block_db getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells ? double($slvt) / $cells : 1.0}]
+judge {$cells > 0 && $slvt_share <= 0.35} [format "SLVT share %.1f%% of %d cells, at most 35%%" [expr {100 * $slvt_share}] $cells]
+
 # Check macros and their keep-outs
 # A macro's pins face the logic: the strip in front of its pin edge lies in
 # the die, holds no other macro, and carries its soft keep-out. No cell lies

@@ -73,6 +73,24 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Swap every cell that has an SLVT twin to it
+puts "case: slvt"
+set swapped {}
+foreach inst [$block_db getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_(R|L)$} $name -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}_SL]
+    if {$twin ne "NULL"} {
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+  }
+}
+write_def $out_dir/check_bad/slvt.def
+foreach entry $swapped {
+  [lindex $entry 0] swapMaster [lindex $entry 1]
+}
+
 # Drop every fourth standard cell, which takes utilization out of its band
 puts "case: utilization"
 set count 0
