@@ -11,83 +11,101 @@ from the south edge to the slices at a fixed latency of three cycles, returns
 the alarms, distributes the tick and serves a 32-bit AHB-Lite slave on the
 fabric clock.
 
-![Placed slice](doc/images/pmon_slice.png)
+![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
-The design is not signed off. The slice is routed, with its GDS and hand-off
-views, and its first whole sign-off run passes 24 checks, timing, DRC and LVS
-among them. The top is routed on the slice's views with its GDS merged, and
-passes sign-off's slack and electrical checks; its whole run has not been
-made yet. The RTL passes its testbench. What is met and what is open is below, and the open
+The design is not signed off. Both levels are routed, with their GDS and
+hand-off views, built by `make signoff` from a clean checkout, and each has
+had a whole sign-off run: the slice passes 26 checks with power and IR open
+on a locked limit, and the top passes 28 with only its levels check, which
+follows the slice, not passed. The project's own checks all pass on the
+routed layouts. What is met and what is open is below, and the open
 sign-off items stand in `signoff/pending` with their figures.
+
+RTL freeze: the RTL in `rtl/` is frozen as it stands at commit f81107a, and
+the freeze is declared in runs/rtl-freeze.rst. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`, commit in
-`runs/runs.csv`). They come from the routed and extracted layouts, except
-where placement is named; the top is timed with the slices' Liberty views,
-which leave out the paths inside a slice. The memories have a
-typical-only model, so every timing figure that touches them is an estimate.
+Figures come from the runs named (records in `runs/`, commits in
+`runs/runs.csv`). All come from the routed and extracted layouts of the
+`make signoff` build at commit 1f46b96, whose sign-off runs are
+signoff-slice-2 and signoff-top-2, and flat timing is run flat-10 on those
+same layouts. The top alone is timed with the slices' Liberty views, which
+leave out the paths inside a slice; flat timing reads both levels whole.
+The memories have a typical-only model, so every timing figure that touches
+them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +20.1 ps, routed and extracted | signoff-slice-1 |
-| hold at FF, slice | no violation | +8.1 ps, routed and extracted | signoff-slice-1 |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +15.6 ps, routed and extracted | top-route-2 |
-| scan shift | 100 MHz | WNS +802.5 ps (slice), +319.9 ps (top) after placement; both routed levels pass slack in this mode | place-6, signoff-slice-1, top-route-2 |
-| hold at FF, top | no violation | +11.1 ps, routed and extracted | top-route-2 |
-| setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | in the constraints; early sign-off PARTIAL (every check passes) | place-6 |
-| slice utilization | 46% | 46.7% after routing | slice-route-3 |
-| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | place-6 |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | slice routed on M1 to M6, supply pins on M7, DRC and LVS pass; top routed on M2 to M7, grid on M8 and M9, DRC and LVS not run | signoff-slice-1, top-route-2 |
-| SLVT cells | at most 35% | 5.8% slice, 1.8% top | place-6 |
-| static IR drop | 3% per rail (2% slice, 1% top) | not computed: the check stops on a locked memory power (pending) | signoff-slice-1 |
-| slice throughput | at least 148 Gb/s | 148.54 Gb/s, slowest slice | bench `test=workload` |
-| flat timing across both levels | closes at SS and FF | setup +17.6 ps at SS, hold +9.4 ps at FF; row 4 tap hop +105.4 ps | flat-1 |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +16.8 ps | signoff-slice-2 |
+| hold at FF, slice | no violation | +9.9 ps | signoff-slice-2 |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +38.3 ps | signoff-top-2 |
+| hold at FF, top | no violation | +10.9 ps | signoff-top-2 |
+| scan shift | 100 MHz | slice setup +834 ps, hold +9.9 ps; top setup +330 ps, hold +10.9 ps | signoff-slice-2, signoff-top-2 |
+| flat timing across both levels | closes at SS and FF | setup +17.9 ps at SS, hold +10.3 ps at FF; row 4 tap hop +188.8 ps | flat-10 |
+| setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | signoff-top-2 |
+| slice utilization | 46% | 46.1% | signoff-slice-2 |
+| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check on the routed top, signoff-top-2 |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice; top routed on M2 to M7 with the grid on M8 and M9; routing, DRC (on 478 of its 2,387 windows) and LVS pass | signoff-slice-2, signoff-top-2 |
+| SLVT cells | at most 35% | 6.1% slice, 1.3% top | floorplan checks on the routed layouts, signoff-top-2 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice not computed (pending, locked memory power); top 0.52% on VDD, 0.55% on VSS (3.9 mV) | signoff-slice-2, signoff-top-2 |
+| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | signoff-slice-2, signoff-top-2 |
+| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top 26 of 30 (19 of 20) | signoff-slice-2, signoff-top-2 |
+| slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,634 a slice, 9,408 top | synth-1 |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice, 9,406 top, synthesized | signoff-slice-2, make signoff build |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| placed slice netlist equal to the RTL | proved | proved | equivalence in `make ci` |
+| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | signoff-slice-2, signoff-top-2 |
 
 The slice is about twice the planned size, so the die is 301.32 x 764.10 um
-rather than 240 x 610 um (plan, section Floorplan). The picture above is the
-placed slice of run place-6, made by `make images`.
+rather than 240 x 610 um (plan, section Floorplan). The pictures above are
+the routed slice and top of that build, made by `make images`.
 
 ## Open items and known weaknesses
 
-- The top has had no whole `signoff run` (its DRC, LVS, power and IR are
-  unchecked). Flat timing across both levels closes at both corners (run
-  flat-1), but the slice budgets have not yet been revised from it: the
-  top's own part of the tap hop is over its 110 ps budget, which the lower
-  slices' margin pays for.
-- The slices' clock arrives from 68 ps early to 25 ps late against the
-  top's flops at SS, and the top carries about 6,350 hold buffers, most for
-  scan shift on chains stitched by place under a 600 ps deep tree.
-- The slice's whole run fails gate simulation on one bench expectation, and
-  its power and IR checks stop on the locked power of a memory type that the
-  two-bank slice does not use (`signoff/pending`).
+- The slice's power and IR checks stop on a locked limit: the locked
+  limits give a power for a 64x64 memory (`fakeregfile_64x64`), which the
+  two-bank slice that the requirements accept does not contain, so the
+  slice's static drop has no figure (`signoff/pending`).
+- The top's levels check needs the slice's whole run to say PASS. The
+  slice's run said FAIL on a stale pending row alone, since removed, and
+  says OPEN at best while its power and IR stay open, so the top stays open
+  with it (`signoff/pending`). Every other check of the top's whole run
+  passes (signoff-top-2).
+- The slices' registers are clocked up to 45 ps after the top's at SS and
+  up to 56 ps at FF (rows 1 and 4), against the 100 ps that flat timing
+  allows. Every path between the levels meets at both corners.
+- The top's part of the row 4 tap hop reaches 277.6 ps on the TX column,
+  over the 220 ps of the revised budget; the hop still meets by 188.8 ps,
+  and the budgets are revised only once.
+- The top carries 7,790 hold buffers under a clock tree about 500 ps deep
+  at SS; how they divide between shift paths, tap lanes and the rest was
+  not broken down.
 - The memories have a typical-only timing model, so every figure that rests
   on them is an estimate.
-- The mutant draws meet their bars: the slice's catches 27 of 30 (16 of 20
-  in control logic), the top's 26 of 30 (19 of 20). The survivors are the
-  restart flush in block lock and alignment, bit 4 of one frame-size pending
-  register that the bench's load does not reach, the deskew commit and the
-  bank arbiter's group pointer in control logic, a BER window count and a
-  pending update in slice copies, the interval number's top bits (65,536
-  ticks away) and a memory write clock inverted, which a simulation without
-  delays cannot see.
-- With non-zero bit offsets on the 16-block skew pattern, one trial of
-  `test=skew_tick` counted one round (20 blocks) more in interval 2 on the
-  TX slice of client 0, whose traffic lags its RX slice by one cycle. The
-  committed pattern passes; whether this is a design fault or the bench's
-  one-cycle lag has not been settled.
+- The AHB slave's data phase flag has no reset, so that a transfer offered
+  in the first cycles after a fabric reset is kept (review case C2). A bus
+  whose ready comes only from this slave could hold the flag set from
+  power-up; the specification asks the bus to drive `ahb_hready` high
+  during reset, and four-state unit and review runs start at 0 for it.
+- The mutant survivors of the slice's draw are the restart flush in block
+  lock and alignment, bit 4 of one counter's pending update, the deskew
+  commit and the bank arbiter's group pick in control logic, and the
+  interval number's bit 14. The top's are a pending update's wait flag, a
+  BER window count, the interval number's bit 15 (65,536 ticks away), a
+  memory write clock inverted, which a simulation without delays cannot
+  see, and a counter's active flag under an inverted frame-parser reset.
+- The bench's ten runs take 41 s of simulation, one more than the design
+  description allows; sign-off notes it and passes.
 - The round-half rule relies on at most one tick in a skew window, which the
-  512-cycle drain guard gives.
-- Flat timing takes port budgets from the mean arrival of all registers,
-  the slices' included, so the top's port paths there sit 15 to 22 ps from
-  where sign-off judges them; sign-off remains the judge of those paths. A
-  cross-check of the flat run in OpenSTA alone did not complete.
+  512-cycle drain guard gives. The review runs use fixed reset phases and
+  delays (design review, C1 to C4), not random ones.
+- Flat timing covers the functional mode at SS and FF; the scan_shift mode,
+  the TT corner and crosstalk are not run, and the three corners' SPEF are
+  one extraction.
 
 ## Building and testing
 
@@ -95,11 +113,23 @@ The test command, which continuous integration runs from a clean checkout:
 
     make ci
 
-It runs the sign-off checks of the sources (`lock`, `design`, `bench`) on both
-levels, synthesizes both levels, takes the slice through global placement,
-runs the early sign-off on both levels, proves the placed slice netlist equal
-to the RTL, and holds the placed slice to the floorplan and scan targets. It
-takes about 20 minutes on 15 cores.
+It runs the sign-off checks of the sources (`lock`, `design`, `bench`,
+`coverage`, `mutants`) on both levels, the unit benches and the directed
+review runs, synthesizes both levels, takes the slice through placement with
+the placement, floorplan and scan checks, runs the early sign-off on both
+levels, and proves the placed slice netlist equal to the RTL. It takes about
+20 minutes on 15 cores.
+
+The sign-off of both levels:
+
+    make signoff
+
+It synthesizes and lays out both levels (stages whose inputs have not
+changed are kept), writes the hand-off views, runs `signoff run` on the slice
+and then on the top, and then the project's own checks on the routed
+layouts. On a clean checkout it takes about three hours on 15 cores, most of
+it in the top's DRC. `SIGNOFF_LEVELS=pmon_top` runs one level, and
+`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`.
 
 Other targets (`make help` lists them all):
 
@@ -107,12 +137,18 @@ Other targets (`make help` lists them all):
 |---|---|
 | `make synth-slice`, `make synth-top` | synthesis of each level into `build/synth/` |
 | `make place-slice`, `make place-top` | floorplan and placement of each level into `build/flow/` |
-| `make abstract-slice` | the slice's abstract LEF and timing views for the top |
-| `make check-floorplan-slice` | floorplan, pin, memory and scan checks of the placed slice |
+| `make gds-slice`, `make gds-top` | each level through the clock tree, routing, ECO and GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make flat-timing` | flat timing of both levels at SS and FF, with the row 4 tap hop and the clock at the slice boundary |
+| `make check-scan`, `make check-xprop` | scan shift through every chain; four-state runs with no control output unknown after reset |
+| `make check-units`, `make check-review` | the unit benches; the directed runs of the review cases |
+| `make check-floorplan-slice`, `make check-floorplan-top` | floorplan, pin, memory, channel, utilization and scan checks |
 | `make equiv-slice NETLIST=...` | equivalence of a slice netlist with the RTL |
 | `make early-slice`, `make early-top` | early sign-off of each level's constraints |
+| `make images` | the pictures above, from the routed layouts |
 
-`build/` holds every generated file and is never committed.
+Each own check has a `-test` target or case that shows it failing on a bad
+input. `build/` holds every generated file and is never committed.
 
 Required tools:
 
