@@ -38,3 +38,4 @@ signoff-top-1,2026-12-20,3eddb38,pmon_top,whole sign-off run (stopped in drc),15
 signoff-slice-2,2026-12-20,f33b2a8,pmon_slice,whole sign-off run (make signoff),16.8,0.0,9.9,0,0 (deck; 25887 markers in rules stock blocks break),9054,46.1
 flat-10,2026-12-20,1f46b96,pmon_top,flat timing of both levels,17.9,0.0,10.3,not run,not run,192743,84
 signoff-top-2,2026-12-20,1f46b96,pmon_top,whole sign-off run (make signoff),38.3,0.0,10.9,0,0 (deck; 279360 markers in rules stock blocks break),3076,83.8
+signoff-slice-3,2026-12-21,1f46b96,pmon_slice,whole sign-off run (OPEN),16.8,0.0,9.9,0,0 (deck),9054,46.1

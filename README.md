@@ -15,9 +15,10 @@ fabric clock.
 
 The design is not signed off. Both levels are routed, with their GDS and
 hand-off views, built by `make signoff` from a clean checkout, and each has
-had a whole sign-off run: the slice passes 26 checks with power and IR open
-on a locked limit, and the top passes 28 with only its levels check, which
-follows the slice, not passed. The project's own checks all pass on the
+had a whole sign-off run. The slice's says SIGNOFF OPEN: 27 checks pass,
+and power and IR stay open on a locked limit (signoff-slice-3). The top's
+passes 28 checks, DRC, LVS and IR among them, and its levels check, which
+follows the slice's verdict, stays open (signoff-top-2). The project's own checks all pass on the
 routed layouts. What is met and what is open is below, and the open
 sign-off items stand in `signoff/pending` with their figures.
 
@@ -71,10 +72,10 @@ the routed slice and top of that build, made by `make images`.
   two-bank slice that the requirements accept does not contain, so the
   slice's static drop has no figure (`signoff/pending`).
 - The top's levels check needs the slice's whole run to say PASS. The
-  slice's run said FAIL on a stale pending row alone, since removed, and
-  says OPEN at best while its power and IR stay open, so the top stays open
-  with it (`signoff/pending`). Every other check of the top's whole run
-  passes (signoff-top-2).
+  slice's run says OPEN while its power and IR stay open, so the top stays
+  open with it (`signoff/pending`); in the top's whole run it read FAIL
+  from an earlier slice run whose only failure was a stale pending row.
+  Every other check of the top's whole run passes (signoff-top-2).
 - The slices' registers are clocked up to 45 ps after the top's at SS and
   up to 56 ps at FF (rows 1 and 4), against the 100 ps that flat timing
   allows. Every path between the levels meets at both corners.
