@@ -28,7 +28,7 @@ include tests/checks.mk
 include tests/flat.mk
 include tests/units.mk
 
-.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff signoff
+.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff hold-report signoff
 
 help:
 	@echo "designs          regenerate designs/*.json from the source folders"
@@ -42,12 +42,13 @@ help:
 	@echo "early-top        early sign-off of the top constraints"
 	@echo "check-scan       scan shift through every chain of the placed slice and top"
 	@echo "check-xprop      four-state runs: no control output unknown after reset"
-	@echo "flat-timing      flat timing of the routed top with its eight slices, at SS and FF"
+	@echo "flat-timing      flat timing of the routed top with its eight slices, both modes at SS and FF"
 	@echo "check-units      every unit bench in tests/unit"
 	@echo "check-review     the directed runs of the review cases"
 	@echo "check-review-test  each review run failing on a planted fault"
 	@echo "images           the README's layout pictures of the routed slice and top"
 	@echo "handoff          hand-off views of both routed levels in $(HANDOFF_DIR)"
+	@echo "hold-report      hold buffers of both routed levels, by the ends they pad"
 	@echo "signoff          both levels from synthesis to GDS, the sign-off command and the own checks"
 	@echo "ci               what continuous integration runs"
 
@@ -146,6 +147,15 @@ handoff: gds-slice views-slice gds-top views-top
 	cd $(HANDOFF_DIR) && find . -type f ! -name SUMS | sort | xargs md5sum > SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SUMS) views of both levels in $(HANDOFF_DIR)"
 
+# Hold buffers of both routed levels, by the ends they pad
+hold-report:
+	@test -n "$(LAYOUT_TOOL)" || { echo "hold: LAYOUT_TOOL is not set"; exit 1; }
+	@for level in pmon_slice pmon_top; do \
+	  HOLD_DB=$(FLOW_BUILD)/$$level/final.odb $(LAYOUT_TOOL) -exit -no_splash scripts/hold_count.tcl \
+	    > $(FLOW_BUILD)/$$level/reports/final.hold_buffers.rpt 2>&1 || { tail -5 $(FLOW_BUILD)/$$level/reports/final.hold_buffers.rpt; exit 1; }; \
+	  grep "^hold:" $(FLOW_BUILD)/$$level/reports/final.hold_buffers.rpt || exit 1; \
+	done
+
 # Sign-off of both levels
 # From a clean checkout this synthesizes and lays out both levels, writes
 # their hand-off views, runs the sign-off command on each level and then the
@@ -164,7 +174,7 @@ SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing fla
 signoff:
 	mkdir -p build/signoff-logs
 	$(MAKE) --no-print-directory synth-slice synth-top
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff hold-report
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level, log in build/signoff-logs/$$level.log"; \

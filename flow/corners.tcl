@@ -12,7 +12,7 @@ proc flow_open_corners {stage {tree_built 1}} {
   }
   read_db $::out_dir/$stage.odb
   set ::clock_tree_built $tree_built
-  read_sdc $::sdc_file
+  flow_read_sdc
   flow_timing_setup
   set_wire_rc -clock -layer $::clock_wire_layer
 }
@@ -22,7 +22,17 @@ proc flow_open_corners {stage {tree_built 1}} {
 # the hold checks of the chains, so hold repair runs in that mode as well.
 proc flow_mode {mode} {
   set ::SIGNOFF_MODE $mode
+  flow_read_sdc
+}
+
+# Read the constraints and the block's own repair budgets
+# A block may add budgets that only its repair sees, in a procedure named
+# flow_budget_constraints. Sign-off reads the constraints alone.
+proc flow_read_sdc {} {
   read_sdc $::sdc_file
+  if {[llength [info procs ::flow_budget_constraints]]} {
+    flow_budget_constraints
+  }
 }
 
 # Clock pins of the memories, as timing pins
@@ -94,4 +104,20 @@ proc flow_clock_report {stage} {
   close $channel
   puts "clock: $stage latency mean and spread [join $summary {, }]"
   return $figures
+}
+
+# Repair hold in both modes
+# Shift mode opens every clock gate and selects the scan inputs, so the
+# chains get their hold repair there. Only ends that miss the margin are
+# padded. The kit's delay cells are freed for the padding alone, since one
+# HB4xp67 gives about as much delay at FF as three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc flow_repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  flow_mode scan_shift
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  flow_mode func
+  set_dont_use $::hold_cells
 }

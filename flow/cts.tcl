@@ -1,6 +1,8 @@
 # Clock tree stage
 
 source [file dirname [info script]]/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/restitch.tcl
 source $flow_dir/$block/setup.tcl
 source $flow_dir/$block/clock.tcl
 source $flow_dir/corners.tcl
@@ -113,6 +115,11 @@ foreach inst [lsort -unique [lmap term $macro_clocks {$term getInst}]] {
     [expr {double($best) / $dbu}]]
 }
 
+# Restitch the chains by clock leaf
+set in_ports [lmap chain $scan_chain_ports {string cat "scan_in\[" $chain "\]"}]
+set out_ports [lmap chain $scan_chain_ports {string cat "scan_out\[" $chain "\]"}]
+scan_restitch $in_ports $out_ports $sync_first_stage
+
 # Read the budgets against the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -157,13 +164,7 @@ if {[info exists memory_input_buffer]} {
 
 # Repair setup at SS and hold at FF
 repair_timing -setup -setup_margin $clock_setup_margin
-repair_timing -hold -hold_margin $clock_hold_margin
-
-# Repair hold on the chains
-flow_mode scan_shift
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $clock_hold_margin
-flow_mode func
+flow_repair_hold $clock_hold_margin
 
 # Legalize
 detailed_placement

@@ -40,6 +40,9 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/8_ec
 repair_design
 read_sdc $sdc_file
 
+# Repair hold on the extracted wires
+flow_repair_hold $eco_hold_margin
+
 # Find what changed
 set changed {}
 foreach inst [$block_db getInsts] {

@@ -72,7 +72,7 @@ place-slice: $(SLICE_OUT)/4_detail_place.odb
 # repeat a layout exactly only at the same count. It is kept from the
 # stages before them, which run at FLOW_THREADS.
 LATE_THREADS ?= 8
-LATE_LIB := flow/corners.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl flow/pmon_slice/clock.tcl
+LATE_LIB := flow/corners.tcl flow/restitch.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl flow/pmon_slice/clock.tcl
 LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
 $(foreach stage,$(LATE_STAGES),$(SLICE_OUT)/$(stage).odb) $(SLICE_OUT)/views/%: private FLOW_THREADS = $(LATE_THREADS)
 
@@ -243,7 +243,7 @@ place-top: $(TOP_OUT)/4_detail_place.odb
 # Like the slice's, these stages run on a pinned thread count, so that a
 # rerun repeats the layout exactly.
 TOP_LATE_THREADS ?= 4
-TOP_LATE_LIB := flow/corners.tcl $(TOP_INPUTS) flow/pmon_top/clock.tcl
+TOP_LATE_LIB := flow/corners.tcl flow/restitch.tcl $(TOP_INPUTS) flow/pmon_top/clock.tcl
 TOP_LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
 $(foreach stage,$(TOP_LATE_STAGES),$(TOP_OUT)/$(stage).odb): private FLOW_THREADS = $(TOP_LATE_THREADS)
 

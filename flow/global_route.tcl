@@ -39,10 +39,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-flow_mode scan_shift
-repair_timing -hold -hold_margin $route_hold_margin
-flow_mode func
+flow_repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -1,6 +1,8 @@
 # Clock tree stage of the top
 
 source [file dirname [info script]]/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/restitch.tcl
 source $flow_dir/$block/setup.tcl
 source $flow_dir/$block/clock.tcl
 source $flow_dir/corners.tcl
@@ -37,7 +39,7 @@ report_cts -out_file $out_dir/reports/5_cts.cts.rpt
 
 # Read the budgets against the tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+flow_read_sdc
 estimate_parasitics -placement
 
 # Report the flops' tree alone
@@ -171,15 +173,14 @@ detailed_placement
 estimate_parasitics -placement
 top_slice_report 5_cts_tree [flow_clock_report 5_cts_tree]
 
+# Restitch the chains by clock leaf
+set in_ports [lmap chain $scan_chain_ports {string cat "scan_in\[" $chain "\]"}]
+set out_ports [lmap chain $scan_chain_ports {string cat "scan_out\[" $chain "\]"}]
+scan_restitch $in_ports $out_ports $sync_first_stage
+
 # Repair setup at SS and hold at FF
 repair_timing -setup -setup_margin $clock_setup_margin
-repair_timing -hold -hold_margin $clock_hold_margin
-
-# Repair hold on the chains
-flow_mode scan_shift
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $clock_hold_margin
-flow_mode func
+flow_repair_hold $clock_hold_margin
 
 # Legalize
 detailed_placement

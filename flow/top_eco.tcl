@@ -11,124 +11,149 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set block_db [ord::get_db_block]
 
 # Read the parasitics of each corner
-if {$eco_spef_dir ne ""} {
-  foreach corner $eco_corners {
-    read_spef -corner $corner $eco_spef_dir/$corner.spef
-  }
-  puts "eco: sign-off parasitics from $eco_spef_dir"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/8_eco.before.spef
-  foreach corner $eco_corners {
-    read_spef -corner $corner $out_dir/8_eco.before.spef
-  }
-  puts "eco: own extraction, no sign-off parasitics in $eco_spef_dir"
-}
-puts [format "eco: before repair WNS %.1f ps, hold %.1f ps" \
-  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
-
-# Note every cell and its nets as they stand
-foreach inst [$block_db getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set before([$inst getName]) [[$inst getMaster] getName]
-  set nets {}
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets [$net getName]
+# The first round reads the sign-off SPEF when given, later rounds extract
+# their own.
+proc eco_parasitics {round} {
+  global eco_spef_dir eco_corners out_dir platform_dir
+  if {$eco_spef_dir ne "" && $round == 1} {
+    foreach corner $eco_corners {
+      read_spef -corner $corner $eco_spef_dir/$corner.spef
     }
+    puts "eco: sign-off parasitics from $eco_spef_dir"
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/8_eco.before.spef
+    foreach corner $eco_corners {
+      read_spef -corner $corner $out_dir/8_eco.before.spef
+    }
+    puts "eco: own extraction, no sign-off parasitics in $eco_spef_dir"
   }
-  set pins([$inst getName]) $nets
 }
 
-# Repair slew and load with the scan controls free
-remove_fillers
-global_route -start_incremental
-foreach port $eco_constant_ports {
-  unset_case_analysis [get_ports $port]
+# Worst hold slack of both modes, in ps
+proc eco_hold {} {
+  set hold [sta::worst_slack_cmd min]
+  flow_mode scan_shift
+  set hold [expr {min($hold, [sta::worst_slack_cmd min])}]
+  flow_mode func
+  return [expr {1e12 * $hold}]
 }
-report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/8_eco.before.rpt
-repair_design
-read_sdc $sdc_file
 
-# Repair setup on the extracted wires
-# Hold repair on placement wires judged the clock of the north region up to
-# 50 ps late and padded the pm_tick input with seven buffers, which cost
-# setup once the wires were extracted. Setup repair here may take such
-# buffers out again where hold allows.
-repair_timing -setup -setup_margin $eco_setup_margin
+# Repair in rounds
+# Routing the repaired nets again moves hold by a few ps, so a round that
+# leaves a hold miss on the new wires is followed by one more.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_parasitics $round
+  set hold [eco_hold]
+  puts [format "eco: round %d before repair WNS %.1f ps, hold %.1f ps" \
+    $round [expr {1e12 * [sta::worst_slack_cmd max]}] $hold]
+  if {$round > 1 && $hold >= 0} {
+    break
+  }
 
-# Repair hold at FF in both modes
-# The extracted wires can take a short scan hop below zero, which the
-# placement estimate had passed.
-repair_timing -hold -hold_margin $eco_hold_margin
-flow_mode scan_shift
-repair_timing -hold -hold_margin $eco_hold_margin
-flow_mode func
-
-# Find what changed
-set changed {}
-set touched {}
-foreach inst [$block_db getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  # Note every cell and its nets as they stand
+  array unset before
+  array unset pins
+  foreach inst [$block_db getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set before([$inst getName]) [[$inst getMaster] getName]
+    set nets {}
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    set pins([$inst getName]) $nets
+  }
+
+  # Repair slew and load with the scan controls free
+  remove_fillers
+  global_route -start_incremental
+  foreach port $eco_constant_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/8_eco.before.rpt
+  repair_design
+  flow_read_sdc
+
+  # Repair setup on the extracted wires
+  # Hold repair on placement wires judged the clock of the north region up to
+  # 50 ps late and padded the pm_tick input with seven buffers, which cost
+  # setup once the wires were extracted. Setup repair here may take such
+  # buffers out again where hold allows.
+  repair_timing -setup -setup_margin $eco_setup_margin
+
+  # Repair hold at FF in both modes
+  # The extracted wires can take a short scan hop below zero, which the
+  # placement estimate had passed.
+  flow_repair_hold $eco_hold_margin
+
+  # Find what changed
+  set changed {}
+  set touched {}
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched $net
+        }
+      }
+    }
+    unset -nocomplain before($name)
+  }
+  foreach name [array names before] {
+    foreach net_name $pins($name) {
+      set net [$block_db findNet $net_name]
+      if {$net ne "NULL"} {
         lappend touched $net
       }
     }
   }
-  unset -nocomplain before($name)
-}
-foreach name [array names before] {
-  foreach net_name $pins($name) {
-    set net [$block_db findNet $net_name]
-    if {$net ne "NULL"} {
-      lappend touched $net
+  puts "eco: [llength $changed] cells new or resized, [array size before] removed"
+
+  # Legalize the changed cells alone
+  set locked {}
+  if {$eco_lock_unchanged} {
+    foreach inst [$block_db getInsts] {
+      if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
-}
-puts "eco: [llength $changed] cells new or resized, [array size before] removed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Legalize the changed cells alone
-set locked {}
-if {$eco_lock_unchanged} {
-  foreach inst [$block_db getInsts] {
-    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # Route the touched nets again
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  puts "eco: [llength [lsort -unique $touched]] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/8_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
 
-# Route the touched nets again
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Fill again
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  set markers 0
+  if {[file exists $out_dir/reports/8_eco.drc.rpt]} {
+    set markers [llength [regexp -all -inline -line {^violation type} [exec cat $out_dir/reports/8_eco.drc.rpt]]]
   }
+  puts "eco: $markers router violations"
 }
-puts "eco: [llength [lsort -unique $touched]] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/8_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
 
-# Fill again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-set markers 0
-if {[file exists $out_dir/reports/8_eco.drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $out_dir/reports/8_eco.drc.rpt]]]
-}
-puts "eco: $markers router violations"
 flow_save 8_eco

@@ -40,12 +40,11 @@ set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_macro_buffer_offset 2.0
 
 # Repair
-# A flop that drives a memory input misses its 50 ps hold by about 18 ps at
-# the fast corner, and hold inside the slice reads 4 to 6 ps worse in flat
-# timing than alone, so hold is repaired to 10 ps beyond the 8 ps of
-# uncertainty that the SDC already holds.
+# Hold is repaired here only where it misses on placement wires, and again
+# after global routing with the margin that flat timing needs. Margins
+# beyond that padded thousands of ends that already met hold.
 set clock_setup_margin 5
-set clock_hold_margin 10
+set clock_hold_margin 0
 
 # Memory inputs
 # The memories need about 50 ps of hold at every corner. Each data, address

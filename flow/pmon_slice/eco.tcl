@@ -19,3 +19,7 @@ set eco_constant_ports {scan_en scan_mode}
 # Cells that the ECO does not touch stay LOCKED around detailed placement,
 # so only new and resized cells move.
 set eco_lock_unchanged 1
+
+# Repair
+# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
+set eco_hold_margin 6

@@ -11,6 +11,8 @@ set macro_pin_blockage_layer M5
 set macro_pin_blockage_width 0.3
 
 # Repair after global routing
+# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone,
+# and the routed slice read 3.3 ps worse than on global routes.
 set route_setup_margin 5
 set route_hold_margin 10
 

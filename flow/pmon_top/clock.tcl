@@ -42,8 +42,24 @@ set clock_min_layer M4
 set clock_max_layer M7
 
 # Repair
+# Hold is repaired here only where it misses on placement wires, and again
+# after global routing and in the ECO.
 set clock_setup_margin 5
-set clock_hold_margin 5
+set clock_hold_margin 0
+
+# Share of the tap hop
+# The top's part of a tap lane, from its launch register to the row 1
+# slice pin, has 220 ps of the hop (bus plan, section Budget revision). The
+# whole hop met with time to spare, so repair left weak cells on these
+# lanes and the top's part reached 278 ps. Repair here holds the data part
+# to the share less a margin for the routed wires, with the launch clock
+# left out. Flat timing judges the whole share.
+set tap_share 220
+set tap_share_margin 10
+proc flow_budget_constraints {} {
+  set pins [get_pins {u_slice_rx0/ft_in[*] u_slice_rx0/tap_in[*] u_slice_tx0/ft_in[*] u_slice_tx0/tap_in[*]}]
+  set_max_delay -ignore_clock_latency [expr {$::tap_share - $::tap_share_margin}] -to $pins
+}
 
 # Slice insertion delay at one corner
 # The view gives the clock tree path inside the slice as early and late

@@ -15,5 +15,8 @@ set eco_constant_ports {scan_en scan_mode}
 set eco_lock_unchanged 1
 
 # Repair
+# Routing the repaired nets again cost about 3 ps of hold, and flat timing
+# reads the top's own ends up to 1.4 ps worse than the top alone.
 set eco_setup_margin 0
-set eco_hold_margin 4
+set eco_hold_margin 6
+set eco_rounds 3

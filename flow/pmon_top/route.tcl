@@ -5,7 +5,7 @@ set route_adjustment 0.25
 
 # Repair after global routing
 set route_setup_margin 5
-set route_hold_margin 5
+set route_hold_margin 2
 
 # Fill
 # Each threshold voltage has its own implant, so each needs its own fillers.
