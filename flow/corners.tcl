@@ -30,6 +30,13 @@ proc flow_mode {mode} {
 # flow_budget_constraints. Sign-off reads the constraints alone.
 proc flow_read_sdc {} {
   read_sdc $::sdc_file
+  flow_update_budgets
+}
+
+# Set the block's repair budgets again
+# Budgets that count from clock arrivals are set anew once the wires of a
+# stage are estimated or extracted.
+proc flow_update_budgets {} {
   if {[llength [info procs ::flow_budget_constraints]]} {
     flow_budget_constraints
   }
@@ -120,4 +127,28 @@ proc flow_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
   flow_mode func
   set_dont_use $::hold_cells
+}
+
+# Extract the routed wires into a SPEF
+# The layout tool's own extraction read the top's long clock wires up to
+# 14 ps a stage faster than sign-off's, so that hold which the flow passed
+# by 9 ps missed at sign-off by 7.5 ps. The routed layout is written as a
+# DEF and extracted in a session of the extraction tool that sign-off uses,
+# with the kit's cut resistances.
+proc flow_extract {spef} {
+  set def $::out_dir/extract.def
+  write_def $def
+  set lefs [flow_lef_files]
+  if {[info exists ::extra_lef]} {
+    lappend lefs {*}$::extra_lef
+  }
+  set log [file rootname $spef].extract.log
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_PLATFORM=$::platform_dir \
+      {*}$::env(FLOW_EXTRACT_TOOL) -exit -no_splash $::flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "flow: extraction failed, see $log: $message"
+  }
+  if {![file isfile $spef]} {
+    error "flow: extraction wrote no $spef, see $log"
+  }
+  file delete $def
 }

@@ -17,8 +17,7 @@ if {$eco_spef_dir ne ""} {
   }
   puts "eco: sign-off parasitics from $eco_spef_dir"
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/8_eco.before.spef
+  flow_extract $out_dir/8_eco.before.spef
   foreach corner $eco_corners {
     read_spef -corner $corner $out_dir/8_eco.before.spef
   }

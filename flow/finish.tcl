@@ -16,14 +16,15 @@ write_verilog $out_dir/final.v
 # Extract the wires
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # same extraction under its own name.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir $out_dir/spef
-foreach corner {SS TT FF} {
-  write_spef $out_dir/spef/${design}_$corner.spef
+flow_extract $out_dir/spef/${design}_SS.spef
+foreach corner {TT FF} {
+  file copy -force $out_dir/spef/${design}_SS.spef $out_dir/spef/${design}_$corner.spef
 }
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/spef/${design}_$corner.spef
 }
+flow_update_budgets
 
 # Report on the extracted wires
 flow_clock_report final

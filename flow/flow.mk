@@ -1,6 +1,7 @@
 # Layout flow
 
 LAYOUT_TOOL ?=
+EXTRACT_TOOL ?= openroad
 PICTURE_TOOL ?= openroad
 FLOW_THREADS ?= 4
 FLOW_BUILD ?= build/flow
@@ -28,7 +29,7 @@ flow_sum = mkdir -p $(@D); md5sum $(1) > $@.new; \
 # $(call flow_run,block,out,netlist,sdc,script,log,extra environment)
 flow_run = @test -n "$(LAYOUT_TOOL)" || { echo "flow: LAYOUT_TOOL is not set"; exit 1; }; \
   mkdir -p $(2); echo "flow: $(1) $(6)"; start=$$(date +%s); \
-  FLOW_BLOCK=$(1) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) $(7) \
+  FLOW_BLOCK=$(1) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_EXTRACT_TOOL=$(EXTRACT_TOOL) $(7) \
   $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) $(5) > $(2)/$(6).log 2>&1 \
   || { tail -20 $(2)/$(6).log; exit 1; }; \
   grep -h "^[a-z0-9_]*: \|^scan:\|^ci:" $(2)/$(6).log || true; \
@@ -72,7 +73,7 @@ place-slice: $(SLICE_OUT)/4_detail_place.odb
 # repeat a layout exactly only at the same count. It is kept from the
 # stages before them, which run at FLOW_THREADS.
 LATE_THREADS ?= 8
-LATE_LIB := flow/corners.tcl flow/restitch.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl flow/pmon_slice/clock.tcl
+LATE_LIB := flow/corners.tcl flow/restitch.tcl flow/extract.tcl $(FLOW_LIB) flow/pmon_slice/setup.tcl flow/pmon_slice/clock.tcl
 LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
 $(foreach stage,$(LATE_STAGES),$(SLICE_OUT)/$(stage).odb) $(SLICE_OUT)/views/%: private FLOW_THREADS = $(LATE_THREADS)
 
@@ -243,7 +244,7 @@ place-top: $(TOP_OUT)/4_detail_place.odb
 # Like the slice's, these stages run on a pinned thread count, so that a
 # rerun repeats the layout exactly.
 TOP_LATE_THREADS ?= 4
-TOP_LATE_LIB := flow/corners.tcl flow/restitch.tcl $(TOP_INPUTS) flow/pmon_top/clock.tcl
+TOP_LATE_LIB := flow/corners.tcl flow/restitch.tcl flow/extract.tcl $(TOP_INPUTS) flow/pmon_top/clock.tcl
 TOP_LATE_STAGES := 5_cts 6_global_route 7_route 8_eco final
 $(foreach stage,$(TOP_LATE_STAGES),$(TOP_OUT)/$(stage).odb): private FLOW_THREADS = $(TOP_LATE_THREADS)
 

@@ -127,6 +127,48 @@ if {[info exists keep_port_buffers]} {
   puts "place: $kept port nets kept as buffered"
 }
 
+# Bring port buffers to their pins
+# Timing-driven placement buffered some slice inputs itself and left the
+# buffer up to 40 um inside, so the wire from the pin to it counted in the
+# channel between slices. The buffers of the ports that port_buffers_at_pins
+# names move beside their pins, and detailed placement legalizes them.
+if {[info exists port_buffers_at_pins]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set named 0
+    foreach pattern $port_buffers_at_pins {
+      if {[string match $pattern [$bterm getName]]} {
+        set named 1
+      }
+    }
+    if {$net eq "NULL" || !$named} {
+      continue
+    }
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) < 5 * $dbu} {
+        continue
+      }
+      set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $pin_x))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $pin_y))}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers moved beside their pins"
+}
+
 repair_design
 global_connect
 

@@ -171,6 +171,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
+flow_update_budgets
 top_slice_report 5_cts_tree [flow_clock_report 5_cts_tree]
 
 # Restitch the chains by clock leaf

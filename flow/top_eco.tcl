@@ -21,8 +21,7 @@ proc eco_parasitics {round} {
     }
     puts "eco: sign-off parasitics from $eco_spef_dir"
   } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/8_eco.before.spef
+    flow_extract $out_dir/8_eco.before.spef
     foreach corner $eco_corners {
       read_spef -corner $corner $out_dir/8_eco.before.spef
     }
@@ -37,6 +36,105 @@ proc eco_hold {} {
   set hold [expr {min($hold, [sta::worst_slack_cmd min])}]
   flow_mode func
   return [expr {1e12 * $hold}]
+}
+
+# Slice clock pins of each row and the stages of its branch
+proc eco_branches {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_slice_row_(\d+)_(\d+)$} [$inst getName] -> row_y stage]} {
+      dict set rows $row_y $stage $inst
+    }
+  }
+  return $rows
+}
+
+# Mean clock arrival at a row's slice pins, at one corner
+proc eco_row_arrival {terms corner} {
+  set times {}
+  foreach term $terms {
+    lassign [flow_clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $corner] early late
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Balance the slice branches on the extracted wires
+# The branches were set at FF on placement wires, where the top's flops read
+# about 40 ps later than once routed, and a branch of buffers scales from FF
+# to SS unlike the flops' tree. Each row now takes the number of stages
+# whose worse error of SS and FF is the smallest, down to none at all, when
+# the slice pins hang on the trunk itself.
+proc eco_balance_branches {} {
+  global block_db clock_chain_buffer clock_tap_buffer clock_stage_delays
+  set figures [flow_clock_report 8_eco_balance]
+  foreach corner {SS FF} {
+    dict set targets $corner [expr {[lindex [dict get $figures $corner] 0] - [slice_insertion $corner]}]
+  }
+  set changed 0
+  dict for {row_y stages} [eco_branches] {
+    set count [dict size $stages]
+    set first [dict get $stages 1]
+    set last [dict get $stages $count]
+    set trunk [[$first findITerm A] getNet]
+    set terms {}
+    foreach term [[[$last findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+        lappend terms $term
+      }
+    }
+    set best $count
+    set best_error -1
+    for {set stages_new 0} {$stages_new <= $count + 3} {incr stages_new} {
+      set error 0.0
+      foreach corner {SS FF} {
+        set arrival [eco_row_arrival $terms $corner]
+        set moved [expr {$arrival + ($stages_new - $count) * [dict get $clock_stage_delays $corner]}]
+        set error [expr {max($error, abs($moved - [dict get $targets $corner]))}]
+      }
+      if {$best_error < 0 || $error < $best_error - 1.0} {
+        set best $stages_new
+        set best_error $error
+      }
+    }
+    set line [format "eco: slices at %.2f um, %d branch stages" [expr {double($row_y) / [$block_db getDbUnitsPerMicron]}] $count]
+    foreach corner {SS FF} {
+      append line [format ", %s %.1f ps against %.1f" $corner [eco_row_arrival $terms $corner] [dict get $targets $corner]]
+    }
+    puts "$line, $best stages best, within [format %.1f $best_error] ps"
+    if {$best == $count} {
+      continue
+    }
+
+    # Rebuild the row's branch from the trunk
+    foreach term $terms {
+      $term disconnect
+    }
+    lassign [$first getLocation] x y
+    dict for {stage inst} $stages {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set feed $trunk
+    for {set stage 1} {$stage <= $best} {incr stage} {
+      set master [expr {$stage == $best ? $clock_tap_buffer : $clock_chain_buffer}]
+      set name clkbuf_slice_row_${row_y}_$stage
+      set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+      set net [odb::dbNet_create $block_db "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    foreach term $terms {
+      $term connect $feed
+    }
+    incr changed
+  }
+  return $changed
 }
 
 # Repair in rounds
@@ -72,6 +170,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair slew and load with the scan controls free
   remove_fillers
   global_route -start_incremental
+  if {$round == 1} {
+    puts "eco: [eco_balance_branches] slice branches rebuilt"
+  }
   foreach port $eco_constant_ports {
     unset_case_analysis [get_ports $port]
   }

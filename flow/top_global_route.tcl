@@ -12,6 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $out_dir/reports/6_global_route.congestion.rpt
 estimate_parasitics -global_routing
+flow_update_budgets
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

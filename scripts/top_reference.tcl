@@ -1,6 +1,16 @@
 # Reference register of the top's port budgets
 
 set corner $::env(FLAT_CORNER)
+# The constraints choose the register in each mode anew, so the mode is the
+# flat session's (FLAT_MODE, func by default).
+set mode func
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
+  set mode $::env(FLAT_MODE)
+}
+if {$mode ni {func scan_shift}} {
+  puts "reference: FAIL unknown mode '$mode', FLAT_MODE is func or scan_shift"
+  exit 1
+}
 set slice_dir $::env(FLAT_SLICE_DIR)
 set top_dir $::env(FLAT_TOP_DIR)
 set top_spef $::env(FLAT_TOP_SPEF)
@@ -33,7 +43,7 @@ read_verilog $top_dir/final.v
 link_design pmon_top
 read_spef $top_spef
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file
 
 # Write the register that the core budgets count from
@@ -46,5 +56,6 @@ if {$at < 0} {
 set pin [get_full_name [lindex $words [expr {$at + 1}]]]
 set channel [open $out_file w]
 puts $channel $pin
+puts $channel "mode $mode corner $corner"
 close $channel
-puts "reference: $corner port budgets count from $pin"
+puts "reference: $mode $corner port budgets count from $pin"

@@ -38,6 +38,13 @@ set chain_pin_pitch 0.096
 set edge_margin 1.0
 set side_pins {clk_core rst_core_n slice_id* alarm_out* scan_en scan_mode scan_in* scan_out*}
 
+# Port buffers
+# The tap lanes keep the buffer that placement gives them, beside the pin,
+# so that a lane's wire inside the slice starts at its own cell. Flat
+# timing charges the wire between two slices' port cells to the channel.
+set keep_port_buffers {tap_in* ft_in* ft_out*}
+set port_buffers_at_pins {tap_in* ft_in* ft_out*}
+
 # Macros
 set deskew_macros {fakeregfile_128x64 u_deskew.*}
 # Outline

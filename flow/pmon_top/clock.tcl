@@ -36,6 +36,10 @@ set clock_balance_corner FF
 set clock_stage_delay 17.0
 set clock_stage_length 150.0
 
+# Branch stage delays at each corner, as routed
+# The ECO sets each branch again on the extracted wires, at both corners.
+set clock_stage_delays {SS 30.0 FF 15.5}
+
 # Wires
 set clock_wire_layer M5
 set clock_min_layer M4
@@ -49,16 +53,54 @@ set clock_hold_margin 0
 
 # Share of the tap hop
 # The top's part of a tap lane, from its launch register to the row 1
-# slice pin, has 220 ps of the hop (bus plan, section Budget revision). The
-# whole hop met with time to spare, so repair left weak cells on these
-# lanes and the top's part reached 278 ps. Repair here holds the data part
-# to the share less a margin for the routed wires, with the launch clock
-# left out. Flat timing judges the whole share.
+# slice pin, has 220 ps of the hop, and the slice takes tap_in no earlier
+# than 60 ps after its mean clock (bus plan, section Budget revision). The
+# slices' views state neither: the whole hop met with time to spare, so
+# repair left weak cells on these lanes and the top's part reached 300 ps.
+# In the flow alone, the views' checks at the row 1 tap_in pins give way to
+# both budgets, counted as the port budgets count: the latest from the late
+# arrival of the top's reference register at SS, the earliest from the row
+# 1 slices' registers at FF. Margins allow for the routed wires. Before the
+# tree is built the budgets bind the data part alone.
 set tap_share 220
-set tap_share_margin 10
+set tap_share_margin 6
+set tap_earliest 60
+set tap_earliest_margin 3
 proc flow_budget_constraints {} {
-  set pins [get_pins {u_slice_rx0/ft_in[*] u_slice_rx0/tap_in[*] u_slice_tx0/ft_in[*] u_slice_tx0/tap_in[*]}]
-  set_max_delay -ignore_clock_latency [expr {$::tap_share - $::tap_share_margin}] -to $pins
+  set slices [get_cells {u_slice_rx0 u_slice_tx0}]
+  set tap_pins [get_pins -of_objects $slices -filter "name =~ tap_in*"]
+  foreach name [lsort -unique [lmap pin $tap_pins {get_property $pin lib_pin_name}]] {
+    set_disable_timing -from clk_core -to $name $slices
+  }
+  set lane_pins [concat $tap_pins [get_pins -of_objects $slices -filter "name =~ ft_in*"]]
+  set latest [expr {$::tap_share - $::tap_share_margin}]
+  set earliest [expr {$::tap_earliest + $::tap_earliest_margin}]
+
+  # Count from the clocks once the tree is built
+  set reference_late ""
+  set slice_early ""
+  set at [lsearch -exact $::core_outside -reference_pin]
+  if {$::clock_tree_built && $at >= 0} {
+    lassign [flow_clock_arrival [lindex $::core_outside [expr {$at + 1}]] SS] early reference_late
+    foreach slice {u_slice_rx0 u_slice_tx0} {
+      lassign [flow_clock_arrival [get_pins $slice/clk_core] FF] early late
+      if {$early eq ""} {
+        set slice_early ""
+        break
+      }
+      set registers [expr {$early + [slice_insertion FF]}]
+      if {$slice_early eq "" || $registers > $slice_early} {
+        set slice_early $registers
+      }
+    }
+  }
+  if {$reference_late ne "" && $slice_early ne ""} {
+    set_max_delay [expr {$reference_late + $latest}] -to $lane_pins
+    set_min_delay [expr {$slice_early + $earliest}] -to $tap_pins
+  } else {
+    set_max_delay -ignore_clock_latency $latest -to $lane_pins
+    set_min_delay -ignore_clock_latency $earliest -to $tap_pins
+  }
 }
 
 # Slice insertion delay at one corner
