@@ -419,6 +419,37 @@ close $channel
 puts [format "flat: %s %s slice registers clocked at most %.1f ps from the top's mean of %.1f ps, limit %.1f ps" \
   $mode $corner $worst_offset $top_mean $clock_offset_limit]
 
+# Report the paths across each slice's edge
+# The slices' clocks stand apart from the top's, so the worst setup and
+# hold slack of the paths through each slice's pins show what that offset
+# leaves. The clock pin is left out.
+set channel [open $out_dir/slice_edges.rpt w]
+puts $channel [format "%-12s %10s %12s %10s %12s" slice "offset ps" "setup ps" "hold ps" "worst hold through"]
+foreach slice $slices {
+  set label u_slice_$slice
+  set pins [get_pins $label/* -filter "name != clk_core"]
+  set edge_slack {}
+  foreach side {max min} {
+    with_output_to_variable text {report_checks -path_delay $side -through $pins -format end -digits 1}
+    set found ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+).*\s(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> endpoint required actual slack]
+          && ($found eq "" || $slack < [lindex $found 0])} {
+        set found [list $slack $endpoint]
+      }
+    }
+    if {$found eq ""} {
+      flat_fail "no $side path through the pins of $label"
+    }
+    lappend edge_slack {*}$found
+  }
+  lassign $edge_slack setup setup_end hold hold_end
+  set line [format "%-12s %10.1f %12.1f %10.1f %s" $label [expr {[dict get $slice_mean $label] - $top_mean}] $setup $hold $hold_end]
+  puts $channel $line
+  puts "flat: edge $line"
+}
+close $channel
+
 # Judge the port budgets of the tap lanes (functional mode)
 # A lane leaves a top register, enters row 1 on ft_in or tap_in, passes each
 # lower slice from ft_in to ft_out, crosses a channel into the next row and
