@@ -187,6 +187,12 @@ from the slices to the top and raises the minimum:
      - 272 ps
      - 192 ps
 
+The budgets are not revised again. The slices' timing views state neither
+the top's share nor the earliest tap_in arrival, so the top's layout flow
+holds both on the row 1 lanes itself, and flat timing judges every lane pin
+against its slice's port budgets and each level's share at every row and
+corner (runs share-1 and flat-11).
+
 Tick
 ----
 
