@@ -152,3 +152,35 @@ proc flow_extract {spef} {
   }
   file delete $def
 }
+
+# Block the routing layer over the memory pin edges
+# Left to itself the router climbs just inside a memory's pin edge and
+# stretches the pin inward to reach it, onto the memory's own supply
+# strips. Every stage that routes does so under these blockages.
+proc flow_block_macro_pins {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $::macro_pin_blockage_layer]
+  set reach [expr {round($::macro_pin_blockage_width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + $reach}]
+    } else {
+      set x0 [expr {[$box xMax] - $reach}]
+      set x1 [$box xMax]
+    }
+    odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+  }
+}
+
+proc flow_lift_macro_pin_blockages {} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $::macro_pin_blockage_layer} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}

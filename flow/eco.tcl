@@ -30,6 +30,7 @@ foreach inst [$block_db getInsts] {
 }
 
 # Repair slew and load with the scan controls free
+flow_block_macro_pins
 remove_fillers
 global_route -start_incremental
 foreach port $eco_constant_ports {
@@ -87,6 +88,7 @@ puts "eco: [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $out_dir/reports/8_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+flow_lift_macro_pin_blockages
 
 # Fill again
 filler_placement $fill_cells

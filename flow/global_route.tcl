@@ -8,24 +8,7 @@ source $flow_dir/corners.tcl
 flow_open_corners 5_cts
 
 # Block M5 over the memory pin edges
-set block_db [ord::get_db_block]
-set dbu [$block_db getDbUnitsPerMicron]
-set blockage_layer [[[ord::get_db] getTech] findLayer $macro_pin_blockage_layer]
-set reach [expr {round($macro_pin_blockage_width * $dbu)}]
-foreach inst [$block_db getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set x0 [$box xMin]
-    set x1 [expr {[$box xMin] + $reach}]
-  } else {
-    set x0 [expr {[$box xMax] - $reach}]
-    set x1 [$box xMax]
-  }
-  odb::dbObstruction_create $block_db $blockage_layer $x0 [$box yMin] $x1 [$box yMax]
-}
+flow_block_macro_pins
 
 # Route on the grid
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer

@@ -14,11 +14,7 @@ detailed_route -output_drc $out_dir/reports/7_route.drc.rpt -bottom_routing_laye
   -top_routing_layer $max_routing_layer -verbose 1
 
 # Lift the blockages over the memory pins
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq $macro_pin_blockage_layer} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
+flow_lift_macro_pin_blockages
 
 # Check antennas on the wires
 set antennas [check_antennas -report_file $out_dir/reports/7_route.antenna.rpt]
