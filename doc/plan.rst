@@ -269,26 +269,30 @@ Once the top is routed, its ECO sets each row's branch again on extracted
 wires, at the stage count whose worse error of SS and FF is the least.
 
 The slices' registers therefore stand near the top's, but not on them.
-Flat timing of the routed levels (run flat-11) puts rows 1 to 3 within
-27 ps of the top's mean clock arrival at SS and FF, inside 5% of the period
-(44 ps). Row 4 stands 50 ps after it at SS and 72 ps at FF. Its branch is a
-single buffer on the trunk's last stage, and no shorter one is possible.
-A trunk stage takes about 28 ps at FF and 40 ps at SS, of which some 12 ps
-is wire at both corners, so the trunk slows less from FF to SS than the
-flops' tree, and row 4 cannot be on time at both corners. A trunk routed
-at three times the wire width was tried on one build and left row 4 no
-nearer (70 ps at FF).
+Flat timing of the signed-off layouts (run flat-12) puts every slice within
+23 ps of the top's mean clock arrival at SS and FF, inside 5% of the period
+(44 ps). Row 4 is the one at risk. Its branch is a single buffer on the
+trunk's last stage, and no shorter one is possible. A trunk stage takes
+about 28 ps at FF and 40 ps at SS, of which some 12 ps is wire at both
+corners, so the trunk slows less from FF to SS than the flops' tree, and
+row 4 lands on time at both corners only when the top's tree is deep
+enough. On an earlier build of the same flow (run flat-11) the top's tree
+came out 70 ps shallower at SS, and row 4 stood 50 ps after the top's
+registers at SS and 72 ps at FF. A trunk routed at three times the wire
+width was tried on that build and left row 4 no nearer.
 
-The offset of row 4 is accepted, because flat timing times every path across
-the edges of the slices with it, in both modes at SS and FF, and all meet.
-A late capture adds setup time to the paths into row 4 and takes hold
-margin from them. The paths through a row 4 slice's pins meet setup by
-201 ps at SS and hold by 6.6 ps at FF. That hold path is the readout
-request from the top's readout master into the row 4 slice's request
-register, which the top's own repair pads against the slice's timing view,
-where the slice's insertion delay already stands. The tap lanes into row 4
-come from the row 3 slice and arrive at least 60 ps after the row 4
-registers' early clock, as its port budget asks.
+An offset beyond 5% is accepted, because flat timing times every path
+across the edges of the slices with it, in both modes at SS and FF, and
+fails on any miss. A late capture adds setup time to the paths into a
+slice and takes hold margin from them. On the flat-11 build the paths
+through a row 4 slice's pins still met setup by 201 ps at SS and hold by
+6.6 ps at FF. That hold path is the readout request from the top's readout
+master into the row 4 slice's request register, which the top's own repair
+pads against the slice's timing view, where the slice's insertion delay
+already stands. The tap lanes into row 4 come from the row 3 slice and
+arrived at least 60 ps after the row 4 registers' early clock, as its port
+budget asks. On the signed-off layouts the same paths meet setup by
+189.5 ps and hold by 28.3 ps.
 
 Clock gates (ICG cells behind ``pmon_clock_gate``) gate every register group
 that is written on an enable, with ``scan_en`` on their test enable. Every flop

@@ -52,46 +52,53 @@ Results
 
 Counts from ``make hold-report`` on the routed levels.
 
-================================== ========== ==========
-slice class                        1f46b96    this build
-================================== ========== ==========
-scan shift (SI)                    1,841      3
-memory inputs                      553        163
-alignment and block lock registers 353        5
-other registers                    25         2
-all                                2,772      173
-================================== ========== ==========
+================================== ========== ========== ==========
+slice class                        1f46b96    b93d464    9ed6f30
+================================== ========== ========== ==========
+scan shift (SI)                    1,841      3          3
+memory inputs                      553        163        163
+alignment and block lock registers 353        5          5
+other registers                    25         2          2
+all                                2,772      173        173
+================================== ========== ========== ==========
 
-================================== ========== ==========
-top class                          1f46b96    this build
-================================== ========== ==========
-tap station edge registers         4,275      1,440
-tap station cross and launch       1,583      140
-scan shift (SI)                    684        7
-slice tap_in (row 1 lanes)         465        203
-slice reg_req_in                   217        54
-readout and AHB registers          481        122
-other                              85         33
-all                                7,790      1,999
-================================== ========== ==========
+================================== ========== ========== ==========
+top class                          1f46b96    b93d464    9ed6f30
+================================== ========== ========== ==========
+tap station edge registers         4,275      1,440      1,779
+tap station cross and launch       1,583      140        0
+scan shift (SI)                    684        7          0
+slice tap_in (row 1 lanes)         465        203        206
+slice reg_req_in                   217        54         0
+readout and AHB registers          481        122        266
+other                              85         33         35
+all                                7,790      1,999      2,286
+================================== ========== ========== ==========
+
+Commit 9ed6f30 built the layouts of the whole sign-off runs
+signoff-slice-4 and signoff-top-3. Its top was laid out again on the
+slice's new views, and its clock tree came out deeper: a mean of 577 ps at
+SS and 337 ps at FF, against 506 ps and 292 ps at b93d464.
 
 What remains
 ------------
 
-Both levels meet their aims, the slice's of 1,500 by far and the top's of
-2,000 by one buffer, so a later build of the top can land either side of
-it. The largest class left is the tap station edge registers, 1,440
-buffers, about 1.1 for each of the 1,304 registers. Each takes a tap input
-whose earliest arrival counts from the early clock of the top's reference
-register, while the register captures on its own late clock. The 5%
-derates on about 290 ps of tree at FF open some 29 ps between the two with
-no common-path credit, and some of these registers are clocked after the
-mean. They cannot be clocked earlier, because sign-off holds registers on
-port paths within 5% of the period of the mean, and the depth of the top's
-tree follows from the slices' trunk (plan, section Clocking). The padding
-is already made of delay cells.
+The slice meets its aim of 1,500 by far. The top met its aim of 2,000 by
+one buffer at b93d464 and misses it by 286 on the signed-off layouts. The
+difference is the largest class, the tap station edge registers, 1,779
+buffers there, about 1.4 for each of the 1,304 registers. Each takes a tap
+input whose earliest arrival counts from the early clock of the top's
+reference register, while the register captures on its own late clock.
+The 5% derates on about 340 ps of tree at FF open some 34 ps between the
+two with no common-path credit, so the class grows with the depth of the
+top's tree, and some of these registers are clocked after the mean. They
+cannot be clocked earlier, because sign-off holds registers on port paths
+within 5% of the period of the mean, and the tree cannot be made shallower
+without making the slices' trunk faster (plan, section Clocking). The
+padding is already made of delay cells. The aim stays open on the
+signed-off layouts, with this cause.
 
-The row 1 tap_in lanes keep 203 buffers. They carry the earliest arrival
+The row 1 tap_in lanes keep 206 buffers. They carry the earliest arrival
 of 60 ps that the slices assume (bus plan, section Budget revision), which
 the top's repair now holds explicitly (run share-1).
 

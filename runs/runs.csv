@@ -39,3 +39,7 @@ signoff-slice-2,2026-12-20,f33b2a8,pmon_slice,whole sign-off run (make signoff),
 flat-10,2026-12-20,1f46b96,pmon_top,flat timing of both levels,17.9,0.0,10.3,not run,not run,192743,84
 signoff-top-2,2026-12-20,1f46b96,pmon_top,whole sign-off run (make signoff),38.3,0.0,10.9,0,0 (deck; 279360 markers in rules stock blocks break),3076,83.8
 signoff-slice-3,2026-12-21,1f46b96,pmon_slice,whole sign-off run (OPEN),16.8,0.0,9.9,0,0 (deck),9054,46.1
+hold-1,2026-12-21,b93d464 and 9ed6f30,both,hold buffers by class (make hold-report),not run,not run,not run,not run,not run,not run,not run
+share-1,2026-12-21,b93d464,pmon_top,top's share of the tap hop (flat timing),29.5,0.0,6.3,not run,not run,not run,not run
+flat-11,2026-12-21,b93d464,pmon_top,flat timing of both levels in func and scan_shift,29.5,0.0,6.3,not run,not run,not run,not run
+flat-12,2026-12-21,9ed6f30,pmon_top,flat timing of the signed-off layouts in func and scan_shift,29.5,0.0,5.8,not run,not run,not run,not run

@@ -65,23 +65,24 @@ Fixes
 Results
 -------
 
-Flat timing of this build, run flat-11.
+Flat timing of the build at commit b93d464 (run flat-11) and of the
+signed-off layouts at commit 9ed6f30 (run flat-12).
 
-============================== ============ ============
-figure                         flat-10      flat-11
-============================== ============ ============
-top share at SS, TX            396.7 ps     216.3 ps
-top share at SS, RX            384.0 ps     213.6 ps
-top share at FF                187.0 ps     105.3 ps
-lower slice share, worst       120.0 ps     124.8 ps
-channel share, worst           15.9 ps     8.8 ps
-lane pins over a budget        1,232 (SS)   none
-row 4 hop slack at SS          188.8 ps     248.3 ps
-============================== ============ ============
+============================== ============ ============ ============
+figure                         flat-10      flat-11      flat-12
+============================== ============ ============ ============
+top share at SS, TX            396.7 ps     216.3 ps     213.3 ps
+top share at SS, RX            384.0 ps     213.6 ps     214.7 ps
+top share at FF                187.0 ps     105.3 ps     110.0 ps
+lower slice share, worst       120.0 ps     124.8 ps     126.6 ps
+channel share, worst           15.9 ps      8.8 ps       8.8 ps
+lane pins over a budget        1,232 (SS)   none         none
+row 4 hop slack at SS          188.8 ps     248.3 ps     189.5 ps
+============================== ============ ============ ============
 
 The flat-10 column is read by the first version of the check, whose share
 counted from the reference's mean clock; counted from its late clock it
 would read about 25 ps less. The top's part now meets its share by 3.7 ps
-at SS. The launch registers still stand where placement put them, up to
+(flat-11) and 5.3 ps (flat-12) at SS. The launch registers still stand where placement put them, up to
 about 130 um from their lanes, and the lanes are faster because repair now
 sizes their cells.
