@@ -1,17 +1,18 @@
 name,figure,value
 pmon_slice,bench_slice_gbps,148.55
-pmon_slice,cell_area_um2,9054.4
+pmon_slice,cell_area_um2,8844.33
 pmon_slice,core_area_um2,23522.8
 pmon_slice,die_area_um2,23679.1
 pmon_slice,excepted_endpoints,4
 pmon_slice,exceptions,6
-pmon_slice,hold_slack_ns,0.009857
+pmon_slice,hold_slack_ns,0.005001
 pmon_slice,max_delays_ns,0.889
 pmon_slice,period_ns,0.889
-pmon_slice,setup_slack_ns,0.016796
+pmon_slice,power_mw,81.343
+pmon_slice,setup_slack_ns,0.010028
 pmon_slice,synth_cells,49171
 pmon_slice,timed_endpoints,50560
-pmon_slice,wire_length_um,412526
+pmon_slice,wire_length_um,427992
 pmon_top,bench_slice_gbps,148.55
 pmon_top,cell_area_um2,3075.51
 pmon_top,core_area_um2,230076
