@@ -102,7 +102,12 @@ The row 1 tap_in lanes keep 206 buffers. They carry the earliest arrival
 of 60 ps that the slices assume (bus plan, section Budget revision), which
 the top's repair now holds explicitly (run share-1).
 
-Setup, hold and IR stay met: {SIGNOFF_FIGURES}.
+At sign-off, setup and hold are met on both levels of the 9ed6f30 build:
+the slice by 10.0 ps and 5.0 ps (signoff-slice-4), the top by 63.9 ps and
+5.9 ps (signoff-top-3), and flat timing by 29.5 ps and 5.8 ps (flat-12).
+The slice's IR drop is 1.61%. The top's VSS drop is open at 1.74% for a
+reason that has nothing to do with hold repair: each slice now counts with
+the power of its own run (signoff-top-3).
 
 Not run here: a fault simulation of the restitched chains (the scan check
 shifts patterns through every chain, which sees breaks and wrong order only

@@ -458,10 +458,11 @@ close $channel
 # inside the slice on the worst path through the port, an output at the
 # output pin of the last cell inside before the path leaves. Each pin is
 # held to
-#   the cumulative budget from the top's reference register: the top's share,
-#   then a lower slice and a channel for each row below (ft_out: and the
-#   slice's own share), as the bus plan adds them up;
-#   the slice's own port budget, from the mean clock arrival of its registers;
+#   the cumulative budget from the top's reference register's late clock:
+#   the top's share, then a lower slice and a channel for each row below
+#   (ft_out: and the slice's own share), as the bus plan adds them up;
+#   the slice's own port budget, the latest from the mean late clock arrival
+#   of its registers and the earliest from their mean early one;
 #     input: latest and earliest arrival as given;
 #     output: latest period - setup uncertainty - budget, earliest hold
 #     uncertainty - minimum.

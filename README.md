@@ -13,14 +13,15 @@ fabric clock.
 
 ![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
-The design is not signed off. Both levels are routed, with their GDS and
-hand-off views, built by `make signoff` from a clean checkout, and each has
-had a whole sign-off run. The slice's says SIGNOFF OPEN: 27 checks pass,
-and power and IR stay open on a locked limit (signoff-slice-3). The top's
-passes 28 checks, DRC, LVS and IR among them, and its levels check, which
-follows the slice's verdict, stays open (signoff-top-2). The project's own checks all pass on the
-routed layouts. What is met and what is open is below, and the open
-sign-off items stand in `signoff/pending` with their figures.
+The slice is signed off: its whole sign-off run says SIGNOFF PASS, with
+28 checks passing, power and IR drop among them (signoff-slice-4). The top
+is not signed off. In its whole run (signoff-top-3) every check that has
+reported passes but one: its static IR drop on VSS reads 1.74% against the
+top's 1.0%, since each slice now counts with the power of its own run, and
+stands open in `signoff/pending`. DRC had read 252 of its 478 windows, and
+the levels, goals and record checks come after it, when this was written.
+Both levels are routed with their GDS and hand-off views, and the
+project's own checks all pass on the routed layouts. What is met and what is open is below.
 
 RTL freeze: the RTL in `rtl/` is frozen as it stands at commit f81107a, and
 the freeze is declared in runs/rtl-freeze.rst. A later RTL change needs a
@@ -29,37 +30,43 @@ reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named (records in `runs/`, commits in
-`runs/runs.csv`). All come from the routed and extracted layouts of the
-`make signoff` build at commit 1f46b96, whose sign-off runs are
-signoff-slice-2 and signoff-top-2, and flat timing is run flat-10 on those
-same layouts. The top alone is timed with the slices' Liberty views, which
-leave out the paths inside a slice; flat timing reads both levels whole.
-The memories have a typical-only model, so every timing figure that touches
-them is an estimate.
+`runs/runs.csv`). All come from the routed and extracted layouts that the
+flow targets built from commit b93d464 (the commits after it change no
+layout input), whose whole sign-off runs are signoff-slice-4 and
+signoff-top-3, and flat timing is run flat-11 on those same layouts. The
+top alone is timed with the slices' Liberty views, which leave out the paths
+inside a slice; flat timing reads both levels whole. The memories have a
+typical-only model, so every timing figure that touches them is an estimate.
+The top's power and IR drop count each slice with the power of its own
+run, so they are estimates as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +16.8 ps | signoff-slice-2 |
-| hold at FF, slice | no violation | +9.9 ps | signoff-slice-2 |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +38.3 ps | signoff-top-2 |
-| hold at FF, top | no violation | +10.9 ps | signoff-top-2 |
-| scan shift | 100 MHz | slice setup +834 ps, hold +9.9 ps; top setup +330 ps, hold +10.9 ps | signoff-slice-2, signoff-top-2 |
-| flat timing across both levels | closes at SS and FF | setup +17.9 ps at SS, hold +10.3 ps at FF; row 4 tap hop +188.8 ps | flat-10 |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | signoff-slice-4 |
+| hold at FF, slice | no violation | +5.0 ps | signoff-slice-4 |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +63.9 ps | signoff-top-3 |
+| hold at FF, top | no violation | +5.9 ps | signoff-top-3 |
+| scan shift | 100 MHz | passes in both whole runs; flat hold +6.3 ps at FF | signoff-slice-4, signoff-top-3, flat-11 |
+| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.3 ps at FF in both modes; row 4 tap hop +248.3 ps | flat-11 |
+| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 216.3 ps, slice 124.8 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-11, share-1 |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | signoff-top-2 |
-| slice utilization | 46% | 46.1% | signoff-slice-2 |
-| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check on the routed top, signoff-top-2 |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice; top routed on M2 to M7 with the grid on M8 and M9; routing, DRC (on 478 of its 2,387 windows) and LVS pass | signoff-slice-2, signoff-top-2 |
-| SLVT cells | at most 35% | 6.1% slice, 1.3% top | floorplan checks on the routed layouts, signoff-top-2 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice not computed (pending, locked memory power); top 0.52% on VDD, 0.55% on VSS (3.9 mV) | signoff-slice-2, signoff-top-2 |
-| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | signoff-slice-2, signoff-top-2 |
-| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top 26 of 30 (19 of 20) | signoff-slice-2, signoff-top-2 |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | signoff-top-3 |
+| slice utilization | 46% | 45.2% | signoff-slice-4 |
+| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | signoff-slice-4, signoff-top-3 |
+| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check on the routed top |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice, and routing and LVS on the top, with the top on M2 to M7 and its grid on M8 and M9 | signoff-slice-4, signoff-top-3 |
+| SLVT cells | at most 35% | 6.7% slice, 6.5% top | floorplan checks on the routed layouts |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.72% on VDD and 1.74% on VSS, open; slice plus top at the worst slice 2.33% on VDD and 3.35% on VSS | signoff-slice-4, signoff-top-3 |
+| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 665 mW with each slice at its own run's figure | signoff-slice-4, signoff-top-3 |
+| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top passes | signoff-slice-4, signoff-top-3 |
+| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top passes, with the five survivors below | signoff-slice-4, signoff-top-3 |
 | slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice, 9,406 top, synthesized | signoff-slice-2, make signoff build |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice, synthesized | signoff-slice-4, signoff-top-3 |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice, 1,999 top | hold-1 |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | signoff-slice-2, signoff-top-2 |
+| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | signoff-slice-4, signoff-top-3 |
 
 The slice is about twice the planned size, so the die is 301.32 x 764.10 um
 rather than 240 x 610 um (plan, section Floorplan). The pictures above are
@@ -67,24 +74,33 @@ the routed slice and top of that build, made by `make images`.
 
 ## Open items and known weaknesses
 
-- The slice's power and IR checks stop on a locked limit: the locked
-  limits give a power for a 64x64 memory (`fakeregfile_64x64`), which the
-  two-bank slice that the requirements accept does not contain, so the
-  slice's static drop has no figure (`signoff/pending`).
-- The top's levels check needs the slice's whole run to say PASS. The
-  slice's run says OPEN while its power and IR stay open, so the top stays
-  open with it (`signoff/pending`); in the top's whole run it read FAIL
-  from an earlier slice run whose only failure was a stale pending row.
-  Every other check of the top's whole run passes (signoff-top-2).
-- The slices' registers are clocked up to 45 ps after the top's at SS and
-  up to 56 ps at FF (rows 1 and 4), against the 100 ps that flat timing
-  allows. Every path between the levels meets at both corners.
-- The top's part of the row 4 tap hop reaches 277.6 ps on the TX column,
-  over the 220 ps of the revised budget; the hop still meets by 188.8 ps,
-  and the budgets are revised only once.
-- The top carries 7,790 hold buffers under a clock tree about 500 ps deep
-  at SS; how they divide between shift paths, tap lanes and the rest was
-  not broken down.
+- The top's static IR drop on VSS is 1.74% (12.2 mV) against its 1.0%,
+  and 0.72% on VDD (signoff-top-3). Each slice now counts with the
+  81.34 mW of its own run rather than its Liberty view. Every TX slice
+  reads 12.2 mV and every RX slice 9.5 mV, the same in all four rows, so
+  the drop lies in the grid that joins each slice (M7 to M9) rather than
+  along the M9 straps. With the slice's own 1.61%, the worst slice sees
+  3.35% on VSS against the 3% that both levels share. The top's grid over
+  the slices has not been reworked yet (`signoff/pending`).
+- The row 4 slices' registers are clocked 50.5 ps after the top's at SS
+  and 71.5 ps at FF, more than 5% of the period; rows 1 to 3 stand within
+  27.3 ps. The trunk cannot reach row 4 sooner at both corners, and the
+  plan, section Clocking, gives why the offset is accepted: every path
+  across the slices' edges is timed flat with it and meets, the tightest
+  being the readout request into row 4 (hold +6.6 ps at FF, flat-11).
+- The top's part of the tap hop meets its 220 ps share by 3.7 ps at SS. The
+  top's layout flow holds the share and the 60 ps earliest tap_in arrival
+  on the row 1 lanes itself, in place of the slice views' checks there,
+  because the views state neither budget; sign-off reads the constraints
+  alone, and flat timing judges the budgets. The launch registers still
+  stand up to about 130 um from their lanes (share-1).
+- The top meets its aim of 2,000 hold buffers by one. 1,440 of them pad the
+  tap inputs to the edge registers, whose hold counts from the early clock
+  of the top's reference register while they capture on their own late
+  clock (hold-1).
+- The top's power and IR drop count each slice with the power of the
+  slice's own whole run, and the memories' power is the specification's
+  4 mW a memory, so both are estimates.
 - The memories have a typical-only timing model, so every figure that rests
   on them is an estimate.
 - The AHB slave's data phase flag has no reset, so that a transfer offered
@@ -94,8 +110,8 @@ the routed slice and top of that build, made by `make images`.
   during reset, and four-state unit and review runs start at 0 for it.
 - The mutant survivors of the slice's draw are the restart flush in block
   lock and alignment, bit 4 of one counter's pending update, the deskew
-  commit and the bank arbiter's group pick in control logic, and the
-  interval number's bit 14. The top's are a pending update's wait flag, a
+  commit, a deskew commit position bit and the bank arbiter's group pick in
+  control logic, and the interval number's bit 14. The top's are a pending update's wait flag, a
   BER window count, the interval number's bit 15 (65,536 ticks away), a
   memory write clock inverted, which a simulation without delays cannot
   see, and a counter's active flag under an inverted frame-parser reset.
@@ -104,9 +120,12 @@ the routed slice and top of that build, made by `make images`.
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives. The review runs use fixed reset phases and
   delays (design review, C1 to C4), not random ones.
-- Flat timing covers the functional mode at SS and FF; the scan_shift mode,
-  the TT corner and crosstalk are not run, and the three corners' SPEF are
-  one extraction.
+- Flat timing covers both modes at SS and FF; the TT corner and crosstalk
+  are not run, and the three corners' SPEF are one extraction.
+- The whole sign-off runs of this build read layouts that the flow targets
+  built from committed files in a build folder kept from earlier sessions,
+  stage by stage; `make signoff` was not run again from a clean checkout
+  for them.
 
 ## Building and testing
 
@@ -140,7 +159,8 @@ Other targets (`make help` lists them all):
 | `make place-slice`, `make place-top` | floorplan and placement of each level into `build/flow/` |
 | `make gds-slice`, `make gds-top` | each level through the clock tree, routing, ECO and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make flat-timing` | flat timing of both levels at SS and FF, with the row 4 tap hop and the clock at the slice boundary |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF, with every tap lane pin against its budgets, each level's share of the tap hop and the clock at the slice boundary |
+| `make hold-report` | the hold buffers of both routed levels, by the ends they pad |
 | `make check-scan`, `make check-xprop` | scan shift through every chain; four-state runs with no control output unknown after reset |
 | `make check-units`, `make check-review` | the unit benches; the directed runs of the review cases |
 | `make check-floorplan-slice`, `make check-floorplan-top` | floorplan, pin, memory, channel, utilization and scan checks |
