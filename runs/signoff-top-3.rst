@@ -35,8 +35,10 @@ power to the slices through the top's grid. VDD stays under the top's
 1.0%, and VSS does not. Every TX slice reads 12.2 mV and every RX slice
 9.5 mV, the same in all four rows (``ir/VSS.voltage.csv``), so the drop
 lies in the grid that joins each slice, from the M9 straps through M8 to
-the slice's M7 pins, rather than along the M9 straps; why VSS reads more
-than twice VDD was not found. With the slice's own 1.61%, the worst slice
+the slice's M7 pins, rather than along the M9 straps. Why VSS reads more
+than twice VDD was not found: the top's grid over a slice has about as
+many vias on both rails (over u_slice_rx0, 210 M7-M8 and 224 M8-M9 arrays
+on VDD, 196 and 210 on VSS, counted in the final DEF). With the slice's own 1.61%, the worst slice
 sees 3.35% on VSS against the 3% that the two levels share, and 2.33% on
 VDD. The grid over the slices was not reworked in this run's build; the
 item stands in ``signoff/pending``.
