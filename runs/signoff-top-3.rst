@@ -3,10 +3,12 @@ signoff-top-3: the top's whole run on the layouts of commit 9ed6f30
 
 ``signoff run signoff/pmon_top.toml -j 8 --record`` on the top that the
 flow targets built from commit 9ed6f30, right after the slice's run said
-SIGNOFF PASS (signoff-slice-4), with the pending list empty. When this
-record was written, after 90 minutes, DRC had read 252 of its 478
-windows, and the levels, goals and record checks, which come after it, had
-not reported; every other check had::
+SIGNOFF PASS (signoff-slice-4), with the pending list empty. The run was
+stopped after 108 minutes, so that the work could land within the
+session, with DRC on 323 of its 478 windows. DRC and the levels, goals and
+record checks that come after it have no verdict, and no figures went to
+``runs/signoff.csv``.
+Every other check had reported::
 
   PASS  slack        36 of 36 items passed
   PASS  power        4 of 4 items passed

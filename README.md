@@ -18,10 +18,12 @@ The slice is signed off: its whole sign-off run says SIGNOFF PASS, with
 is not signed off. In its whole run (signoff-top-3) every check that has
 reported passes but one: its static IR drop on VSS reads 1.74% against the
 top's 1.0%, since each slice now counts with the power of its own run, and
-stands open in `signoff/pending`. DRC had read 252 of its 478 windows, and
-the levels, goals and record checks come after it, when this was written.
-Both levels are routed with their GDS and hand-off views, and the
-project's own checks all pass on the routed layouts. What is met and what is open is below.
+stands open in `signoff/pending`. The run was stopped before the end of
+the session with DRC on 323 of its 478 windows, so DRC, levels, goals and
+record have no verdict in it; the top's DRC passed in its previous whole
+run on an earlier layout (signoff-top-2). Both levels are routed with
+their GDS and hand-off views, and the project's own checks all pass on the
+routed layouts. What is met and what is open is below.
 
 RTL freeze: the RTL in `rtl/` is frozen as it stands at commit f81107a, and
 the freeze is declared in runs/rtl-freeze.rst. A later RTL change needs a
@@ -31,9 +33,9 @@ reason from a report, a review or a failing test.
 
 Figures come from the runs named (records in `runs/`, commits in
 `runs/runs.csv`). All come from the routed and extracted layouts that the
-flow targets built from commit b93d464 (the commits after it change no
+flow targets built from commit 9ed6f30 (the commits after it change no
 layout input), whose whole sign-off runs are signoff-slice-4 and
-signoff-top-3, and flat timing is run flat-11 on those same layouts. The
+signoff-top-3, and flat timing is run flat-12 on those same layouts. The
 top alone is timed with the slices' Liberty views, which leave out the paths
 inside a slice; flat timing reads both levels whole. The memories have a
 typical-only model, so every timing figure that touches them is an estimate.
@@ -46,15 +48,15 @@ run, so they are estimates as well.
 | hold at FF, slice | no violation | +5.0 ps | signoff-slice-4 |
 | core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +63.9 ps | signoff-top-3 |
 | hold at FF, top | no violation | +5.9 ps | signoff-top-3 |
-| scan shift | 100 MHz | passes in both whole runs; flat hold +6.3 ps at FF | signoff-slice-4, signoff-top-3, flat-11 |
-| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.3 ps at FF in both modes; row 4 tap hop +248.3 ps | flat-11 |
-| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 216.3 ps, slice 124.8 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-11, share-1 |
+| scan shift | 100 MHz | passes in both whole runs; flat hold +5.8 ps at FF | signoff-slice-4, signoff-top-3, flat-12 |
+| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +5.8 ps at FF in both modes; row 4 tap hop +189.5 ps | flat-12 |
+| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 214.7 ps, slice 126.6 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-12, share-1 |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
 | tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | signoff-top-3 |
 | slice utilization | 46% | 45.2% | signoff-slice-4 |
 | die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | signoff-slice-4, signoff-top-3 |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check on the routed top |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice, and routing and LVS on the top, with the top on M2 to M7 and its grid on M8 and M9 | signoff-slice-4, signoff-top-3 |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice, and routing and LVS on the top (its DRC not finished), with the top on M2 to M7 and its grid on M8 and M9 | signoff-slice-4, signoff-top-3 |
 | SLVT cells | at most 35% | 6.7% slice, 6.5% top | floorplan checks on the routed layouts |
 | static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.72% on VDD and 1.74% on VSS, open; slice plus top at the worst slice 2.33% on VDD and 3.35% on VSS | signoff-slice-4, signoff-top-3 |
 | power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 665 mW with each slice at its own run's figure | signoff-slice-4, signoff-top-3 |
@@ -64,7 +66,7 @@ run, so they are estimates as well.
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
 | cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice, synthesized | signoff-slice-4, signoff-top-3 |
-| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice, 1,999 top | hold-1 |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,286 top, over the aim (1,999 on an earlier build) | hold-1 |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
 | netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | signoff-slice-4, signoff-top-3 |
 
@@ -82,22 +84,27 @@ the routed slice and top of that build, made by `make images`.
   along the M9 straps. With the slice's own 1.61%, the worst slice sees
   3.35% on VSS against the 3% that both levels share. The top's grid over
   the slices has not been reworked yet (`signoff/pending`).
-- The row 4 slices' registers are clocked 50.5 ps after the top's at SS
-  and 71.5 ps at FF, more than 5% of the period; rows 1 to 3 stand within
-  27.3 ps. The trunk cannot reach row 4 sooner at both corners, and the
-  plan, section Clocking, gives why the offset is accepted: every path
-  across the slices' edges is timed flat with it and meets, the tightest
-  being the readout request into row 4 (hold +6.6 ps at FF, flat-11).
-- The top's part of the tap hop meets its 220 ps share by 3.7 ps at SS. The
-  top's layout flow holds the share and the 60 ps earliest tap_in arrival
-  on the row 1 lanes itself, in place of the slice views' checks there,
-  because the views state neither budget; sign-off reads the constraints
-  alone, and flat timing judges the budgets. The launch registers still
-  stand up to about 130 um from their lanes (share-1).
-- The top meets its aim of 2,000 hold buffers by one. 1,440 of them pad the
-  tap inputs to the edge registers, whose hold counts from the early clock
-  of the top's reference register while they capture on their own late
-  clock (hold-1).
+- The top's whole run on these layouts was stopped in DRC, on 323 of its
+  478 windows, so its DRC, levels, goals and record checks have no verdict
+  (signoff-top-3).
+- On the signed-off layouts every slice's registers stand within 22.8 ps
+  of the top's (flat-12), but row 4 lands on time only when the top's
+  clock tree comes out deep enough: on an earlier build of the same flow it
+  stood 50.5 ps after the top's at SS and 71.5 ps at FF (flat-11). The
+  plan, section Clocking, gives why and why such an offset is accepted:
+  every path across the slices' edges is timed flat with it and met, the
+  tightest being the readout request into row 4 (hold +6.6 ps at FF).
+- The top's part of the tap hop meets its 220 ps share by 5.3 ps at SS.
+  The top's layout flow holds the share and the 60 ps earliest tap_in
+  arrival on the row 1 lanes itself, in place of the slice views' checks
+  there, because the views state neither budget; sign-off reads the
+  constraints alone, and flat timing judges the budgets. The launch
+  registers still stand up to about 130 um from their lanes (share-1).
+- The top misses its aim of 2,000 hold buffers on the signed-off layouts
+  with 2,286 (1,999 on an earlier build). 1,779 of them pad the tap inputs
+  to the edge registers, whose hold counts from the early clock of the
+  top's reference register while they capture on their own late clock, so
+  the class grows with the depth of the top's tree (hold-1).
 - The top's power and IR drop count each slice with the power of the
   slice's own whole run, and the memories' power is the specification's
   4 mW a memory, so both are estimates.
@@ -111,8 +118,9 @@ the routed slice and top of that build, made by `make images`.
 - The mutant survivors of the slice's draw are the restart flush in block
   lock and alignment, bit 4 of one counter's pending update, the deskew
   commit, a deskew commit position bit and the bank arbiter's group pick in
-  control logic, and the interval number's bit 14. The top's are a pending update's wait flag, a
-  BER window count, the interval number's bit 15 (65,536 ticks away), a
+  control logic, and the interval number's bit 14. The top's are a pending
+  update's wait flag, a BER window count, the interval number's bit 15
+  (65,536 ticks away), a
   memory write clock inverted, which a simulation without delays cannot
   see, and a counter's active flag under an inverted frame-parser reset.
 - The bench's ten runs take 41 s of simulation, one more than the design
