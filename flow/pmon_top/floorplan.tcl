@@ -156,8 +156,78 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_strap_pitch -offset 2.0
+
+# Find the slices' M7 supply straps
+# Each net's straps are listed by their x in the slice's own frame, with the
+# middle of the net's pin extent in y.
+proc slice_straps {master net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set low {}
+  set high {}
+  foreach pin [[$master findMTerm $net] getMPins] {
+    foreach box [$pin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend low [expr {[$box yMin] / double($dbu)}]
+      lappend high [expr {[$box yMax] / double($dbu)}]
+    }
+  }
+  return [list [lsort -real $xs] [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]]
+}
+foreach net {VDD VSS} {
+  lassign [slice_straps $slice_master $net] strap_x($net) pin_middle($net)
+}
+set straps_per_net [llength $strap_x(VDD)]
+if {$straps_per_net != [llength $strap_x(VSS)] || abs(fmod($row_pitch, $m8_strap_pitch)) > 1e-6} {
+  error "the slices' straps or rows do not fit the M8 and M9 pitches"
+}
+
+# Lay the M8 straps either side of the slices' pin middles
+# The drop analysis of sign-off takes a slice's supply current in at the
+# middle of that net's pin extent, once on every M7 strap. The M8 straps of
+# both nets therefore lie just below and above that line in every row, so
+# that neither net's current runs far along the slices' M7 straps. The
+# first grid left VSS 1.3 um away and dropped 1.74% (run signoff-top-3).
+set lower_net [expr {$pin_middle(VDD) <= $pin_middle(VSS) ? "VDD" : "VSS"}]
+set pin_line [expr {$first_row + ($pin_middle(VDD) + $pin_middle(VSS)) / 2.0}]
+set m8_offset [expr {fmod($pin_line - $m8_spacing / 2.0 - $m8_width / 2.0, $m8_strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_strap_pitch \
+  -offset $m8_offset -starts_with [expr {$lower_net eq "VDD" ? "POWER" : "GROUND"}]
+
+# Lay the M9 straps over each slice column's M7 straps
+# Each pair of M9 straps takes the gap between a pair of the slices' M7
+# straps as its middle, so both nets rise from M7 to M9 with little run on
+# M8. The mirrored column has the nets the other way round, so each column
+# gets its own pattern, moved inwards where it would leave the die.
+set grid_report [open $out_dir/reports/grid.rpt w]
+foreach column {west east} {
+  if {$column eq "west"} {
+    set first(VDD) [lindex $strap_x(VDD) 0]
+    set first(VSS) [lindex $strap_x(VSS) 0]
+  } else {
+    set first(VDD) [expr {$die_width - [lindex $strap_x(VDD) end]}]
+    set first(VSS) [expr {$die_width - [lindex $strap_x(VSS) end]}]
+  }
+  set left_net [expr {$first(VDD) < $first(VSS) ? "VDD" : "VSS"}]
+  set gap_middle [expr {($first(VDD) + $first(VSS)) / 2.0}]
+  set start [expr {$gap_middle - $m9_spacing / 2.0 - $m9_width}]
+  set end [expr {$gap_middle + $m9_spacing / 2.0 + $m9_width + ($straps_per_net - 1) * $m9_strap_pitch}]
+  set shift [expr {max(0.0, -$start) - max(0.0, $end - $die_width)}]
+  set offset [expr {$start + $shift + $m9_width / 2.0}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_strap_pitch \
+    -offset $offset -number_of_straps $straps_per_net -starts_with [expr {$left_net eq "VDD" ? "POWER" : "GROUND"}]
+  puts $grid_report [format "%s column: first M9 strap %s at %.3f um, moved %.3f um to stay on the die" \
+    $column $left_net $offset $shift]
+}
+puts $grid_report [format "M8: %s strap at %.3f um modulo %.1f, pin middles VDD %.3f VSS %.3f um above each row" \
+  $lower_net $m8_offset $m8_strap_pitch $pin_middle(VDD) $pin_middle(VSS)]
+close $grid_report
+puts [exec cat $out_dir/reports/grid.rpt]
+
+# Join the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch

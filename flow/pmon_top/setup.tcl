@@ -40,7 +40,11 @@ set m5_strap_pitch 5.4
 set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
 set m8_strap_pitch 10.8
+set m8_width 1.6
+set m8_spacing 1.0
 set m9_strap_pitch 10.8
+set m9_width 1.6
+set m9_spacing 1.0
 set m8_m9_cut_pitch 0.114
 
 # Scan
