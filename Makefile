@@ -131,7 +131,9 @@ images:
 
 # Hand-off views of both levels
 # Each level's folder holds its GDS, abstract LEF, Liberty of each corner,
-# netlist, SPEF of each corner and SDC, with a list of their sums.
+# netlist, SPEF of each corner and SDC, with a list of their sums. The top's
+# GDS has the eight slices merged into it. The slice's folder also holds the
+# port budgets it was built against, and the plan folder the bus plan.
 HANDOFF_DIR ?= build/handoff
 
 handoff: gds-slice views-slice gds-top views-top
@@ -144,6 +146,9 @@ handoff: gds-slice views-slice gds-top views-top
 	  for kind in gds lef v sdc SS.lib TT.lib FF.lib SS.spef TT.spef FF.spef; do \
 	    ls $(HANDOFF_DIR)/$$level/$$level[._]$$kind > /dev/null || exit 1; done; \
 	done
+	cp constraints/pmon_slice.sdc $(HANDOFF_DIR)/pmon_slice/pmon_slice_budgets.sdc
+	mkdir -p $(HANDOFF_DIR)/plan
+	cp doc/bus_plan.rst $(HANDOFF_DIR)/plan/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SUMS | sort | xargs md5sum > SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SUMS) views of both levels in $(HANDOFF_DIR)"
 

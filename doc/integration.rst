@@ -1,0 +1,413 @@
+Escanaba-PMON integration notes
+===============================
+
+Escanaba-PMON (``pmon_top``) is a hardened block that monitors the
+transponder's four clients in both directions. It stands in the column
+between the client SerDes and the line DSP, with its south edge against the
+client PCS/FEC cluster, which drives 1,328 tap bits into it and takes 24 alarm
+bits back. The fabric reaches the north edge through a 32-bit AHB-Lite slave
+on a clock of its own, and the PM interval tick enters there as well. Inside,
+eight identical hardened slices (``pmon_slice``) stand in two columns of four
+rows, and the logic of the top fills the regions and channels around them.
+The Escanaba-PMON interface gives the behaviour at each port and register,
+and the Escanaba-PMON plan the structure behind it.
+
+Each measured figure below names its run, on the layouts built from commit
+9ed6f30. The grid of the top over the slices is being reworked for its VSS
+drop (section Power), so the figures of the top (clock insertion, offsets
+and IR drop) will change with its next layout and sign-off run.
+
+Outline and pins
+----------------
+
+Place the block in its own orientation (R0), with the south edge against the
+cluster. The RX slices stand in the west column in R0 and the TX slices in
+the east column mirrored (MY), clients 0 to 3 from south to north.
+
+====================== =====================
+Item                   Size
+====================== =====================
+die                    301.32 x 764.10 um
+slice, eight copies    144.72 x 163.62 um
+south region           51.84 um
+north region           30.24 um
+centre channel         11.88 um
+channels between rows  9.18 um
+====================== =====================
+
+The east and west edges carry no pins, and the slices stand flush with them.
+Each signal pin is an M5 shape of 0.024 x 0.096 um on the edge. The LEF
+blocks M1 to M9 over the whole outline, so the chip can route nothing across
+the block.
+
+========== =================================== ===== =============================================
+Edge       Pins                                Count Place (x from the west edge)
+========== =================================== ===== =============================================
+south      ``tap_rx0`` .. ``tap_tx3``,         1,354 17.868 to 283.260 um at a 0.192 um pitch,
+           ``alarm_*``, ``clk_core``,                with ``clk_core`` at 149.676 um and
+           ``rst_core_n``                            ``rst_core_n`` at 151.644 um in a central gap
+north      AHB-Lite, ``pm_tick``, ``clk_fab``, 174   133.932 to 167.196 um, centred, in the order
+           ``rst_fab_n``, ``scan_en``,               listed
+           ``scan_mode``, ``scan_in[35:0]``,
+           ``scan_out[35:0]``
+east, west none                                0
+========== =================================== ===== =============================================
+
+The south edge follows the cluster's byte interleaved order from west to
+east. Byte 0 of ``tap_rx0``, ``tap_tx0``, ``tap_rx1``, ``tap_tx1``,
+``tap_rx2``, ``tap_tx2``, ``tap_rx3`` and ``tap_tx3`` comes first, then byte 1
+of each, and so on up to byte 20 (bits 160 to 165). The 24 alarm bits follow
+at the east end, from 278.844 um, in the same client and direction order and
+three to a slice. Byte k of a tap port is bits 8k to 8k+7. The floorplan
+check of the routed top found no pin out of this order, and the LEF gives the
+exact place of each pin.
+
+At the abutment each tap port is registered in the south region under its own
+pins, and each alarm bit leaves from a register within 10 um of its pin, so
+the paths across the edge are short on the block's side. The Escanaba-PMON
+bus plan, section Tap lanes, follows the taps from there to the slices.
+
+Power
+-----
+
+The slices carry their supplies as M7 straps, which the top joins from M8.
+The grid of the top has horizontal M8 and vertical M9 straps, 1.6 um wide at
+a pitch of 10.8 um. Its supply pins (``VDD``, ``VSS``) are its M9 straps,
+which run the full height of the die from the south edge to the north edge.
+The chip's straps must land on these M9 pins where the LEF draws them, since
+every other place over the block is blocked up to M9.
+
+The specification allows a static drop of 3% on each rail, split as 2.0%
+inside a slice and 1.0% in the top, because the two drops add.
+
+=========== ============= =================== ===========================
+Rail        slice         top                 slice and top, worst slice
+=========== ============= =================== ===========================
+VDD         1.61%         0.72% (5.05 mV)     2.33%
+VSS         1.61%         1.74% (12.2 mV)     3.35%
+limit       2.0%          1.0%                3%
+=========== ============= =================== ===========================
+
+The figures of the slice (11.3 mV on both rails) come from sign-off run
+signoff-slice-4 and those of the top from sign-off run signoff-top-3. The VSS
+drop of the top is over its share and stands open. Each TX slice reads
+12.2 mV and each RX slice 9.5 mV, the same in all four rows, so the drop lies
+in the grid that joins each slice rather than along the M9 straps.
+
+Both analyses are static and hold the supply pins ideal (the slice's M7
+straps, the top's M9 straps), so whatever your grid drops on the way to the
+M9 pins adds to the figures above. The specification sets no share of the 3%
+for the chip's grid. That drop must come out of the chip's own budget, and
+on VSS the block already uses more than the whole 3%. The block draws an
+estimated 665 mW (signoff-top-3), and a slice 81.3 mW of it, 61.2 mW in its
+six memories (signoff-slice-4).
+
+Clocks
+------
+
+============ ============== ================== ============ ==================
+Pin          Edge           Functional         Scan shift   Setup, hold margin
+============ ============== ================== ============ ==================
+``clk_core`` south, centre  1.125 GHz (889 ps) 100 MHz      27 ps, 8 ps
+``clk_fab``  north          400 MHz (2.5 ns)   100 MHz      75 ps, 8 ps
+============ ============== ================== ============ ==================
+
+The core clock drives the slices, the tap stations, the tick, the alarm
+return and the readout master, and reaches the slices' clock pins through a
+trunk of its own up the centre channel. The fabric clock drives the AHB-Lite
+slave and its side of the readout handshake in the north region. The margins
+are the clock uncertainty, and both levels are timed with a derate of 5% on
+cells and wires and 10% on the memories.
+
+The two clocks are asynchronous. Each crossing inside the block passes a
+two-stage synchronizer or is held data behind a synchronized handshake. The
+constraints of the top bound each direction by the period of the capturing
+clock and leave hold out. Keep those bounds on the crossings in your
+constraints rather than timing them as synchronous paths.
+
+============ ====== ========================== ============================
+Clock        Corner Timing view, early to late Mean at the top's registers
+============ ====== ========================== ============================
+``clk_core`` SS     441.3 to 575.1 ps          577.3 ps (569.2 to 616.5 ps)
+``clk_core`` TT     331.2 to 451.4 ps          not measured
+``clk_core`` FF     260.8 to 378.5 ps          336.6 ps (327.3 to 368.9 ps)
+``clk_fab``  SS     526.6 to 561.1 ps          not reported
+``clk_fab``  TT     397.1 to 434.0 ps          not reported
+``clk_fab``  FF     316.5 to 355.0 ps          not reported
+============ ====== ========================== ============================
+
+The timing view's figures are the clock tree path of the top's Liberty view
+at each corner, for a rising edge with a 40 ps slew at the pin and no driver
+ahead of it. The means come from flat timing run flat-12, over every eighth
+core register of the top (531 in all), with a ``BUFx2_ASAP7_75t_R`` driving
+the pin as the constraints assume, whereas the view starts at the pin.
+
+The port budgets count from the mean clock arrival at the top's registers.
+Balance the cluster's registers that launch the taps and capture the alarms
+to that arrival, 577.3 ps at SS and 336.6 ps at FF behind a
+``BUFx2_ASAP7_75t_R`` at ``clk_core``. A cluster register clocked away from
+that arrival shifts its paths across the edge by the difference, which comes
+out of the budget one way and out of the hold margin the other. The mean at
+TT and the mean of the fabric registers were not measured, and for the AHB
+master the fabric view's range is the nearest figure.
+
+A slice's registers follow its clock pin by the slice's insertion delay, on
+average 261.4 ps at SS, 191.9 ps at TT and 152.5 ps at FF (sign-off run
+signoff-slice-4), and the trunk feeds each row's pins early by that much.
+Flat timing run flat-12 measured the offset of each row's registers from the
+mean of the top's registers, and a positive offset is later.
+
+===== ========== ==========
+Row   SS         FF
+===== ========== ==========
+1     -0.1 ps    -9.1 ps
+2     -10.8 ps   +0.2 ps
+3     -21.6 ps   +6.9 ps
+4     -15.5 ps   +22.8 ps
+===== ========== ==========
+
+The RX and TX slices of a row differ by 0.2 ps at most, and each slice stands
+within 5% of the period (44 ps). These offsets lie inside the block and are
+not yours to balance, but a new layout of the top moves them. Row 4 lands on
+time only when the tree of the top comes out deep enough. On an earlier build
+it stood 50.5 ps late at SS and 71.5 ps late at FF (flat timing run flat-11),
+and the paths across the slices' edges still met. The Escanaba-PMON plan,
+section Clocking, explains why such an offset is accepted.
+
+Timing at the top's ports
+-------------------------
+
+An input budget is the latest arrival at the pin, counted from the mean clock
+arrival at the top's registers, and the earliest arrival is 0 ps. An output
+budget is the part of the period that the receiving side takes after the pin,
+and the receiving side needs no hold time. The budgets hold in both modes.
+
+=============================== ===== ============ ================================ =====================
+Ports                           Dir   Clock        Budget                           Driver or load
+=============================== ===== ============ ================================ =====================
+``tap_*``                       in    ``clk_core`` 320 ps                           ``BUFx2_ASAP7_75t_R``
+``pm_tick``                     in    ``clk_core`` 480 ps                           ``BUFx2_ASAP7_75t_R``
+AHB-Lite inputs                 in    ``clk_fab``  1.1 ns                           ``BUFx2_ASAP7_75t_R``
+AHB-Lite outputs                out   ``clk_fab``  1.1 ns                           10 fF
+``alarm_*``                     out   ``clk_core`` 355 ps                           5 fF
+``scan_in``, ``scan_out``       both  see below    300 ps in shift, 30 ps otherwise ``BUFx2_ASAP7_75t_R``,
+                                                                                    5 fF
+``rst_core_n``, ``rst_fab_n``   in    none         889 ps, no hold check            ``BUFx2_ASAP7_75t_R``
+=============================== ===== ============ ================================ =====================
+
+Bit 35 of the scan ports is timed on ``clk_fab`` and the other bits on
+``clk_core``. The reset pins are bounded to one core period up to the
+synchronizers.
+
+Sign-off run signoff-top-3 judged the top's paths against these budgets at
+SS, TT and FF in both modes, with the slices as their Liberty views, and each
+slack item passed (setup +63.9 ps at SS, hold +5.9 ps at FF). Flat timing run
+flat-12, with both levels whole, met setup by 29.5 ps at SS and hold by
+5.8 ps at FF.
+
+The latencies through the block are fixed.
+
+========================================= ============ ========
+Path                                      Cycles       Measured
+========================================= ============ ========
+tap pin to south-edge register            1
+south-edge register to slice input        exactly 3    3
+``pm_tick`` pin to slice input            fixed, equal
+slice alarm flop to ``alarm_*`` register  at most 3    2
+========================================= ============ ========
+
+The tap and tick latencies are the same at all eight slices. The measured
+figures come from the tap latency check, an RTL simulation of the top with
+its eight slices. A tick sent within eight cycles of the end of a core
+reset, or within 512 cycles of the last accepted tick, is ignored.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low, asserted asynchronously and
+released at any time. Each domain of each level has its own two-stage
+synchronizer, so a reset takes effect two to three cycles after the pin falls
+and ends two to three cycles after it rises. Keep the domain's clock running
+for at least four cycles while its pin is low, and hold ``scan_mode`` low,
+since it forces every synchronizer output inactive. Apply both resets at
+power-up. They can be released in either order, and later each can be
+applied alone.
+
+A core reset alone resets the slices, the tap stations, the alarm return and
+the readout master, and counters and interval numbers restart from 0. Each
+alarm reads 1 while its slice is in reset. The fabric side learns of the
+reset through its own synchronizer, even with ``clk_core`` stopped, and the
+top's own registers keep answering. An access that needs the core ends with
+the ERROR response until the fabric side sees the core out of reset and the
+handshake idle. Before the first slice access, read ``TOP_STATUS`` until bit 0
+is 0, and repeat an access that ended with ERROR.
+
+A fabric reset alone resets the AHB-Lite slave and the fabric side of the
+handshake, and the core keeps counting. A transfer in its data phase when the
+reset starts is held with ``ahb_hreadyout`` low and carried out again after
+it, so a write in flight can take effect twice. A transfer offered during the
+reset or in the first cycle after it is captured and completes once the reset
+has ended. If a request was already on a chain, the readout master first takes
+and discards its answer, which for a frozen read in the drain guard can take
+about 470 ns.
+
+While ``rst_fab_n`` is low, the bus must drive ``ahb_hready`` high for at least
+one cycle, as an AHB-Lite interconnect does with no slave selected. The data
+phase flag of the slave has no reset, so that it can capture a transfer during
+reset, and without that cycle it could hold ``ahb_hreadyout`` low from
+power-up. The Escanaba-PMON interface, section Resets of one domain, gives the
+full behaviour.
+
+Scan
+----
+
+Every flop is a scan flop, on 36 chains. Chains 4s to 4s+3 run through slice s
+(``slice_id`` 0 to 3 for ``u_slice_rx0`` to ``u_slice_rx3``, 4 to 7 for
+``u_slice_tx0`` to ``u_slice_tx3``), and chains 32 to 35 hold the top's own
+flops. No chain mixes clocks or ends on the first stage of a synchronizer.
+
+============== ======== ============ ===========
+Chains         Flops    Clock        Polarity
+============== ======== ============ ===========
+4s, 4s+1, 4s+2 2,999    ``clk_core`` inverted
+4s+3           2,998    ``clk_core`` direct
+32, 33, 34     1,415    ``clk_core`` inverted
+35             303      ``clk_fab``  inverted
+============== ======== ============ ===========
+
+The scan check (``make check-scan``) of the routed layouts traced these
+lengths and shifted patterns through each chain of the slice and of the top,
+the top's check taking each slice as a single stage. Shift timing passed in
+both sign-off runs, and flat timing run flat-12 met hold in shift by 5.8 ps
+at FF.
+
+``scan_en`` drives the shift enable of every scan flop and the test enable of
+every clock gate, and reaches each slice through a buffer tree. ``scan_mode``
+forces every reset synchronizer output inactive. In functional mode both are
+held low. For shift, hold both high and run both clocks at 100 MHz. The
+slices' chains leave on their centre sides and climb the centre channel on M7
+to the north edge.
+
+Slice port budgets
+------------------
+
+The top places and connects the slices, so you do not time their ports.
+Each slice was built and signed off against the budgets below, which the
+Escanaba-PMON bus plan, section Tap lanes, derives. They count from the mean
+clock arrival at the slice's registers, with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 5 fF on each output.
+
+================================= ========= ======== ========
+Port                              Direction Latest   Earliest
+================================= ========= ======== ========
+``tap_in[166:0]``                 in        670 ps   60 ps
+``ft_in[500:0]``                  in        520 ps   0 ps
+``ft_out[500:0]``                 out       202 ps   0 ps
+``reg_req_in``, ``reg_rsp_in``    in        440 ps   0 ps
+``reg_req_out``, ``reg_rsp_out``  out       440 ps   0 ps
+``alarm_out[2:0]``                out       450 ps   0 ps
+``slice_id[2:0]`` (tied)          in        300 ps   0 ps
+``scan_in[3:0]``                  in        300 ps   0 ps
+``scan_out[3:0]``                 out       600 ps   0 ps
+================================= ========= ======== ========
+
+``rst_core_n`` is bounded to 889 ps with no hold check, because it reaches
+only the slice's reset synchronizer, and ``scan_en`` and ``scan_mode`` are
+held by case analysis in each mode. In flat timing run flat-12 every tap lane
+pin met its slice's budgets. The worst shares of the tap hop were 214.7 ps
+for the top (220 ps allowed), 126.6 ps for a lower slice (140 ps) and 8.8 ps
+for a channel (10 ps).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff``, one
+folder a level, with the bus plan in a ``plan`` folder and a
+``SUMS`` file of checksums over all of them. Take the views from a run on the
+layouts of the latest sign-off runs. Below, ``<level>`` is ``pmon_top`` or
+``pmon_slice``.
+
+============= ============================== ========== ================================================
+View          Files                          Corner     What it rests on
+============= ============================== ========== ================================================
+layout        ``<level>.gds``                           The routed layout. The top's GDS holds the
+                                                        slices. The memory cell ``fakeregfile_128x64``
+                                                        is referenced but not drawn in either, as the
+                                                        kit has no layout for it, so your merge must
+                                                        supply it.
+abstract      ``<level>.lef``                           The routed layout, with every used layer
+                                                        blocked over the outline. Supply pins on M9
+                                                        (top) and M7 (slice).
+timing        ``<level>_SS.lib``, ``_TT``,   SS, TT, FF The routed layout and its SPEF, one corner a
+              ``_FF``                                   session, with the constraints read without
+                                                        port drivers, so add your own.
+netlist       ``<level>.v``                             The routed netlist.
+parasitics    ``<level>_SS.spef``, ``_TT``,  SS, TT, FF One extraction, because the kit has one set
+              ``_FF``                                   of RC rules. The three files are the same.
+constraints   ``<level>.sdc``                SS         The functional mode's constraints with their
+                                                        drivers, written from the routed layout, each
+                                                        budget tied to a register near the mean clock
+                                                        arrival.
+slice budgets ``pmon_slice_budgets.sdc``     both modes A copy of ``constraints/pmon_slice.sdc``, the
+                                                        constraints that the slice was built and
+                                                        signed off against, with the derivation of
+                                                        its budgets.
+bus plan      in ``plan``                               The Escanaba-PMON bus plan, every bus with its
+                                                        stations, layers and feedthrough ports.
+============= ============================== ========== ================================================
+
+Every timing figure through a memory is an estimate, because the memories
+have only a typical timing model.
+
+What was checked
+----------------
+
+====================================== =============== ==========================================
+Check                                  Run             Result
+====================================== =============== ==========================================
+whole sign-off of the slice            signoff-slice-4 SIGNOFF PASS with 28 checks. Setup +10.0 ps
+                                                       at SS and +35.5 ps at TT, hold +5.0 ps at
+                                                       FF and +15.5 ps at TT.
+whole sign-off of the top              signoff-top-3   Each check that reported passes except the
+                                                       IR drop on VSS. The run was stopped in DRC
+                                                       on 323 of its 478 windows, so DRC and the
+                                                       levels, goals and record checks have no
+                                                       verdict.
+DRC of the top, earlier layout         signoff-top-2   passes on 478 of 2,387 windows
+flat timing, both modes at SS and FF   flat-12         Setup +29.5 ps at SS, hold +5.8 ps at FF,
+                                                       no tap lane pin over its budget.
+scan shift through each chain          scan check      4 slice chains and 36 top chains pass
+pins, channels and chains of the top   floorplan check 30 items pass, no pin out of order
+tap and alarm latency (RTL)            tap latency     taps 3 cycles, alarms 2 cycles
+                                       check
+netlists equal to the RTL              both sign-off   proved with ``scan_en`` at 0
+                                       runs above
+====================================== =============== ==========================================
+
+The following were not checked:
+
+- flat timing at TT, and any crosstalk analysis
+- separate extractions for the three corners
+- DRC of the top on its current layout, and of the slice beyond the 51 of its
+  255 windows that the deck ran on (signoff-slice-4)
+- LVS of devices, because the kit has no LVS deck (the GDS's metal and vias
+  were traced to the cells' pins, and at the top to the slices' pins)
+- the memories in DRC and LVS, which took them as their LEF pins
+- dynamic IR drop
+- scan capture, test patterns and fault simulation
+- antenna rules, which the kit does not have
+- the block against its neighbours, and the chip's grid on the M9 pins
+
+Open items
+----------
+
+- The static drop of the top on VSS is 1.74% against its 1.0%
+  (signoff-top-3), and 3.35% with the slice's drop against the 3% of both
+  levels. It stands on the pending list. The grid of the top over the slices
+  is being reworked, and the top will be laid out and signed off again.
+- The DRC of the top on its current layout has no verdict.
+- Row 4's clock offset depends on the depth of the top's tree, so a new
+  layout of the top can move it (section Clocks).
+- The power and IR figures of the top count each slice with the power of the
+  slice's own run, and each memory with the specification's 4 mW, so both
+  are estimates.
