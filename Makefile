@@ -127,7 +127,9 @@ images:
 	mkdir -p doc/images
 	convert $(SLICE_OUT)/reports/final.png -resize 400x -colors 64 doc/images/pmon_slice.png
 	convert $(TOP_OUT)/reports/final.png -resize x600 -colors 64 doc/images/pmon_top.png
-	@echo "images: doc/images/pmon_slice.png and pmon_top.png from the final stage of $(FLOW_BUILD)"
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_OUT)/final.gds $(TOP_OUT)/reports/assembled.png 320 800
+	convert $(TOP_OUT)/reports/assembled.png -colors 64 doc/images/pmon_assembled.png
+	@echo "images: doc/images/pmon_slice.png, pmon_top.png and pmon_assembled.png from the final stage of $(FLOW_BUILD)"
 
 # Hand-off views of both levels
 # Each level's folder holds its GDS, abstract LEF, Liberty of each corner,

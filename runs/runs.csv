@@ -45,3 +45,4 @@ flat-11,2026-12-21,b93d464,pmon_top,flat timing of both levels in func and scan_
 flat-12,2026-12-21,9ed6f30,pmon_top,flat timing of the signed-off layouts in func and scan_shift,29.5,0.0,5.8,not run,not run,not run,not run
 signoff-slice-4,2026-12-21,9ed6f30,pmon_slice,whole sign-off run (PASS),10.0,0.0,5.0,0,0,8844,45.2
 signoff-top-3,2026-12-21,9ed6f30,pmon_top,whole sign-off run (IR open; stopped in DRC),63.9,0.0,5.9,0,not finished,not run,not run
+ir-1,2026-12-21,d5697dd,pmon_top,sign-off slack and IR drop on the new grid (--only),32.4,0.0,6.2,not run,not run,not run,not run
