@@ -14,16 +14,16 @@ pmon_slice,synth_cells,49171
 pmon_slice,timed_endpoints,50560
 pmon_slice,wire_length_um,427992
 pmon_top,bench_slice_gbps,148.55
-pmon_top,cell_area_um2,3075.51
+pmon_top,cell_area_um2,2572.51
 pmon_top,core_area_um2,230076
 pmon_top,die_area_um2,230239
 pmon_top,excepted_endpoints,920
 pmon_top,exceptions,12
-pmon_top,hold_slack_ns,0.0109
+pmon_top,hold_slack_ns,0.006263
 pmon_top,max_delays_ns,13.389
 pmon_top,period_ns,0.889
-pmon_top,power_mw,16.1276
-pmon_top,setup_slack_ns,0.038328
-pmon_top,synth_cells,9406
+pmon_top,power_mw,14.1929
+pmon_top,setup_slack_ns,0.083793
+pmon_top,synth_cells,9408
 pmon_top,timed_endpoints,22896
-pmon_top,wire_length_um,335193
+pmon_top,wire_length_um,333744
