@@ -22,7 +22,7 @@ pmon_top,exceptions,12
 pmon_top,hold_slack_ns,0.006263
 pmon_top,max_delays_ns,13.389
 pmon_top,period_ns,0.889
-pmon_top,power_mw,14.1929
+pmon_top,power_mw,664.937
 pmon_top,setup_slack_ns,0.083793
 pmon_top,synth_cells,9408
 pmon_top,timed_endpoints,22896
