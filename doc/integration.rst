@@ -12,10 +12,10 @@ rows, and the logic of the top fills the regions and channels around them.
 The Escanaba-PMON interface gives the behaviour at each port and register,
 and the Escanaba-PMON plan the structure behind it.
 
-Each measured figure below names its run, on the layouts built from commit
-9ed6f30. The grid of the top over the slices is being reworked for its VSS
-drop (section Power), so the figures of the top (clock insertion, offsets
-and IR drop) will change with its next layout and sign-off run.
+This is release 1.0. Each measured figure below names its run, and every
+run read the layouts that ``make signoff`` built from a clean checkout of
+commit 579857e (run record release-1.0). The later commits up to the
+release commit change no layout input.
 
 Outline and pins
 ----------------
@@ -71,9 +71,12 @@ Power
 -----
 
 The slices carry their supplies as M7 straps, which the top joins from M8.
-The grid of the top has horizontal M8 and vertical M9 straps, 1.6 um wide at
-a pitch of 10.8 um. Its supply pins (``VDD``, ``VSS``) are its M9 straps,
-which run the full height of the die from the south edge to the north edge.
+The grid of the top has horizontal M8 and vertical M9 straps, 1.6 um wide,
+1.0 um apart and in pairs every 10.8 um. Its supply pins (``VDD``, ``VSS``)
+are its M9 straps, which run the full height of the die from the south edge
+to the north edge. Each slice column has its own M9 pattern over the slices'
+M7 straps, so the pairs of the west column (VSS first, from x = 0) and of the
+east column (VDD first, from x = 156.72 um) are offset against each other.
 The chip's straps must land on these M9 pins where the LEF draws them, since
 every other place over the block is blocked up to M9.
 
@@ -83,24 +86,23 @@ inside a slice and 1.0% in the top, because the two drops add.
 =========== ============= =================== ===========================
 Rail        slice         top                 slice and top, worst slice
 =========== ============= =================== ===========================
-VDD         1.61%         0.72% (5.05 mV)     2.33%
-VSS         1.61%         1.74% (12.2 mV)     3.35%
+VDD         1.61%         0.90% (6.28 mV)     2.51%
+VSS         1.61%         0.63% (4.44 mV)     2.24%
 limit       2.0%          1.0%                3%
 =========== ============= =================== ===========================
 
-The figures of the slice (11.3 mV on both rails) come from sign-off run
-signoff-slice-4 and those of the top from sign-off run signoff-top-3. The VSS
-drop of the top is over its share and stands open. Each TX slice reads
-12.2 mV and each RX slice 9.5 mV, the same in all four rows, so the drop lies
-in the grid that joins each slice rather than along the M9 straps.
+The figures of the slice (11.3 mV on both rails) come from the slice's
+release run and those of the top from the top's release run. The worst point
+of the top lies where a slice's current enters its M7 straps, in the middle
+of the slice's height. Run ir-1 gives how the grid was laid out for it.
 
 Both analyses are static and hold the supply pins ideal (the slice's M7
 straps, the top's M9 straps), so whatever your grid drops on the way to the
 M9 pins adds to the figures above. The specification sets no share of the 3%
-for the chip's grid. That drop must come out of the chip's own budget, and
-on VSS the block already uses more than the whole 3%. The block draws an
-estimated 665 mW (signoff-top-3), and a slice 81.3 mW of it, 61.2 mW in its
-six memories (signoff-slice-4).
+for the chip's grid. On the worse rail (VDD) the block uses 2.51%, so 0.49%
+(3.4 mV) of the 3% remains for the chip's grid up to the M9 pins. The block
+draws an estimated 665 mW, a slice 81.3 mW of it with 61.2 mW in its six
+memories, and the top's own cells 14.2 mW (release runs).
 
 Clocks
 ------
@@ -128,23 +130,23 @@ constraints rather than timing them as synchronous paths.
 ============ ====== ========================== ============================
 Clock        Corner Timing view, early to late Mean at the top's registers
 ============ ====== ========================== ============================
-``clk_core`` SS     441.3 to 575.1 ps          577.3 ps (569.2 to 616.5 ps)
-``clk_core`` TT     331.2 to 451.4 ps          not measured
-``clk_core`` FF     260.8 to 378.5 ps          336.6 ps (327.3 to 368.9 ps)
-``clk_fab``  SS     526.6 to 561.1 ps          not reported
-``clk_fab``  TT     397.1 to 434.0 ps          not reported
-``clk_fab``  FF     316.5 to 355.0 ps          not reported
+``clk_core`` SS     446.8 to 537.9 ps          514.0 ps (506.4 to 541.5 ps)
+``clk_core`` TT     343.7 to 418.8 ps          not measured
+``clk_core`` FF     273.6 to 348.8 ps          295.9 ps (291.2 to 321.5 ps)
+``clk_fab``  SS     488.4 to 557.5 ps          not reported
+``clk_fab``  TT     361.5 to 436.3 ps          not reported
+``clk_fab``  FF     285.4 to 359.0 ps          not reported
 ============ ====== ========================== ============================
 
 The timing view's figures are the clock tree path of the top's Liberty view
 at each corner, for a rising edge with a 40 ps slew at the pin and no driver
-ahead of it. The means come from flat timing run flat-12, over every eighth
+ahead of it. The means come from flat timing run flat-13, over every eighth
 core register of the top (531 in all), with a ``BUFx2_ASAP7_75t_R`` driving
 the pin as the constraints assume, whereas the view starts at the pin.
 
 The port budgets count from the mean clock arrival at the top's registers.
 Balance the cluster's registers that launch the taps and capture the alarms
-to that arrival, 577.3 ps at SS and 336.6 ps at FF behind a
+to that arrival, 514.0 ps at SS and 295.9 ps at FF behind a
 ``BUFx2_ASAP7_75t_R`` at ``clk_core``. A cluster register clocked away from
 that arrival shifts its paths across the edge by the difference, which comes
 out of the budget one way and out of the hold margin the other. The mean at
@@ -152,21 +154,21 @@ TT and the mean of the fabric registers were not measured, and for the AHB
 master the fabric view's range is the nearest figure.
 
 A slice's registers follow its clock pin by the slice's insertion delay, on
-average 261.4 ps at SS, 191.9 ps at TT and 152.5 ps at FF (sign-off run
-signoff-slice-4), and the trunk feeds each row's pins early by that much.
-Flat timing run flat-12 measured the offset of each row's registers from the
+average 261.4 ps at SS, 191.9 ps at TT and 152.5 ps at FF (the slice's
+release run), and the trunk feeds each row's pins early by that much.
+Flat timing run flat-13 measured the offset of each row's registers from the
 mean of the top's registers, and a positive offset is later.
 
 ===== ========== ==========
 Row   SS         FF
 ===== ========== ==========
-1     -0.1 ps    -9.1 ps
-2     -10.8 ps   +0.2 ps
-3     -21.6 ps   +6.9 ps
-4     -15.5 ps   +22.8 ps
+1     +0.3 ps    -1.1 ps
+2     -17.1 ps   +3.1 ps
+3     -29.7 ps   +8.9 ps
+4     +5.3 ps    +37.6 ps
 ===== ========== ==========
 
-The RX and TX slices of a row differ by 0.2 ps at most, and each slice stands
+The RX and TX slices of a row differ by 0.1 ps at most, and each slice stands
 within 5% of the period (44 ps). These offsets lie inside the block and are
 not yours to balance, but a new layout of the top moves them. Row 4 lands on
 time only when the tree of the top comes out deep enough. On an earlier build
@@ -199,11 +201,10 @@ Bit 35 of the scan ports is timed on ``clk_fab`` and the other bits on
 ``clk_core``. The reset pins are bounded to one core period up to the
 synchronizers.
 
-Sign-off run signoff-top-3 judged the top's paths against these budgets at
-SS, TT and FF in both modes, with the slices as their Liberty views, and each
-slack item passed (setup +63.9 ps at SS, hold +5.9 ps at FF). Flat timing run
-flat-12, with both levels whole, met setup by 29.5 ps at SS and hold by
-5.8 ps at FF.
+The top's release run judged its paths against these budgets at SS, TT and
+FF in both modes, with the slices as their Liberty views, and each slack item
+passed (setup +83.8 ps at SS, hold +6.3 ps at FF). Flat timing run flat-13,
+with both levels whole, met setup by 29.5 ps at SS and hold by 6.1 ps at FF.
 
 The latencies through the block are fixed.
 
@@ -278,7 +279,7 @@ Chains         Flops    Clock        Polarity
 The scan check (``make check-scan``) of the routed layouts traced these
 lengths and shifted patterns through each chain of the slice and of the top,
 the top's check taking each slice as a single stage. Shift timing passed in
-both sign-off runs, and flat timing run flat-12 met hold in shift by 5.8 ps
+both release runs, and flat timing run flat-13 met hold in shift by 6.1 ps
 at FF.
 
 ``scan_en`` drives the shift enable of every scan flop and the test enable of
@@ -313,9 +314,9 @@ Port                              Direction Latest   Earliest
 
 ``rst_core_n`` is bounded to 889 ps with no hold check, because it reaches
 only the slice's reset synchronizer, and ``scan_en`` and ``scan_mode`` are
-held by case analysis in each mode. In flat timing run flat-12 every tap lane
-pin met its slice's budgets. The worst shares of the tap hop were 214.7 ps
-for the top (220 ps allowed), 126.6 ps for a lower slice (140 ps) and 8.8 ps
+held by case analysis in each mode. In flat timing run flat-13 every tap lane
+pin met its slice's budgets. The worst shares of the tap hop were 215.0 ps
+for the top (220 ps allowed), 124.9 ps for a lower slice (140 ps) and 8.8 ps
 for a channel (10 ps).
 
 Hand-off views
@@ -323,8 +324,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff``, one
 folder a level, with the bus plan in a ``plan`` folder and a
-``SUMS`` file of checksums over all of them. Take the views from a run on the
-layouts of the latest sign-off runs. Below, ``<level>`` is ``pmon_top`` or
+``SUMS`` file of checksums over all of them. The release build wrote 22 files
+this way, from the layouts of the release runs. Below, ``<level>`` is ``pmon_top`` or
 ``pmon_slice``.
 
 ============= ============================== ========== ================================================
@@ -362,34 +363,32 @@ have only a typical timing model.
 What was checked
 ----------------
 
+Release 1.0 rests on the runs below (run record release-1.0), all on the
+layouts that ``make signoff`` built from a clean checkout.
+
 ====================================== =============== ==========================================
 Check                                  Run             Result
 ====================================== =============== ==========================================
-whole sign-off of the slice            signoff-slice-4 SIGNOFF PASS with 28 checks. Setup +10.0 ps
-                                                       at SS and +35.5 ps at TT, hold +5.0 ps at
-                                                       FF and +15.5 ps at TT.
-whole sign-off of the top              signoff-top-3   Each check that reported passes except the
-                                                       IR drop on VSS. The run was stopped in DRC
-                                                       on 323 of its 478 windows, so DRC and the
-                                                       levels, goals and record checks have no
-                                                       verdict.
-DRC of the top, earlier layout         signoff-top-2   passes on 478 of 2,387 windows
-flat timing, both modes at SS and FF   flat-12         Setup +29.5 ps at SS, hold +5.8 ps at FF,
-                                                       no tap lane pin over its budget.
+whole sign-off of the slice            release, slice  SIGNOFF PASS with ``--release``, 29 checks.
+                                                       Setup +10.0 ps at SS, hold +5.0 ps at FF.
+whole sign-off of the top              release, top    SIGNOFF PASS with ``--release``, 30 checks.
+                                                       Setup +83.8 ps at SS, hold +6.3 ps at FF.
+flat timing, both modes at SS and FF   flat-13         Setup +29.5 ps at SS, hold +6.1 ps at FF,
+                                                       no tap lane pin outside its budgets.
 scan shift through each chain          scan check      4 slice chains and 36 top chains pass
 pins, channels and chains of the top   floorplan check 30 items pass, no pin out of order
 tap and alarm latency (RTL)            tap latency     taps 3 cycles, alarms 2 cycles
                                        check
-netlists equal to the RTL              both sign-off   proved with ``scan_en`` at 0
-                                       runs above
+netlists equal to the RTL              both release    proved with ``scan_en`` at 0
+                                       runs
 ====================================== =============== ==========================================
 
 The following were not checked:
 
 - flat timing at TT, and any crosstalk analysis
 - separate extractions for the three corners
-- DRC of the top on its current layout, and of the slice beyond the 51 of its
-  255 windows that the deck ran on (signoff-slice-4)
+- DRC outside the windows that sign-off drew (51 of the slice's 255, 478 of
+  the top's 2,387)
 - LVS of devices, because the kit has no LVS deck (the GDS's metal and vias
   were traced to the cells' pins, and at the top to the slices' pins)
 - the memories in DRC and LVS, which took them as their LEF pins
@@ -401,11 +400,8 @@ The following were not checked:
 Open items
 ----------
 
-- The static drop of the top on VSS is 1.74% against its 1.0%
-  (signoff-top-3), and 3.35% with the slice's drop against the 3% of both
-  levels. It stands on the pending list. The grid of the top over the slices
-  is being reworked, and the top will be laid out and signed off again.
-- The DRC of the top on its current layout has no verdict.
+- The top carries 2,226 hold buffers against an aim of 2,000. Most pad the
+  tap inputs to the south-edge registers, and none of them costs a budget.
 - Row 4's clock offset depends on the depth of the top's tree, so a new
   layout of the top can move it (section Clocks).
 - The power and IR figures of the top count each slice with the power of the

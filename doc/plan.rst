@@ -269,9 +269,9 @@ Once the top is routed, its ECO sets each row's branch again on extracted
 wires, at the stage count whose worse error of SS and FF is the least.
 
 The slices' registers therefore stand near the top's, but not on them.
-Flat timing of the signed-off layouts (run flat-12) puts every slice within
-23 ps of the top's mean clock arrival at SS and FF, inside 5% of the period
-(44 ps). Row 4 is the one at risk. Its branch is a single buffer on the
+Flat timing of the release layouts (run flat-13) puts every slice within
+37.6 ps of the top's mean clock arrival at SS and FF, inside 5% of the period
+(44 ps), with row 4 the latest at FF. Row 4 is the one at risk. Its branch is a single buffer on the
 trunk's last stage, and no shorter one is possible. A trunk stage takes
 about 28 ps at FF and 40 ps at SS, of which some 12 ps is wire at both
 corners, so the trunk slows less from FF to SS than the flops' tree, and
@@ -291,8 +291,8 @@ master into the row 4 slice's request register, which the top's own repair
 pads against the slice's timing view, where the slice's insertion delay
 already stands. The tap lanes into row 4 come from the row 3 slice and
 arrived at least 60 ps after the row 4 registers' early clock, as its port
-budget asks. On the signed-off layouts the same paths meet setup by
-189.5 ps and hold by 28.3 ps.
+budget asks. On the release layouts the paths across a row 4 slice's edges
+meet setup by 173.8 ps at SS and hold by 10.1 ps at FF (run flat-13).
 
 Clock gates (ICG cells behind ``pmon_clock_gate``) gate every register group
 that is written on an enable, with ``scan_en`` on their test enable. Every flop
@@ -336,3 +336,12 @@ Slices carry their supply pins as M7 straps. The top carries power on M8 and
 M9, fed along the M9 straps, which are its supply pins. The 3% static drop
 limit is shared: 2.0% within a slice and 1.0% at the top, since their drops
 add. Each 128x64 memory draws 4 mW, and the slice holds no 64x64 memory.
+
+The top's straps are 1.6 um wide, 1.0 um apart and repeat every 10.8 um, the
+pitch of the slices' M7 straps. Sign-off takes a slice's supply current in
+at the middle of each net's pin extent, once on every M7 strap, so in every
+row the M8 pair lies 0.47 um below and above that line. Each slice column has
+its own M9 pattern, whose pairs straddle the gaps between the slices' M7
+pairs, so that both nets rise from M7 to M9 with little run along M8. The
+mirrored column has the nets the other way round, and the two columns' M9
+straps are therefore offset. Run ir-1 gives the cause and the figures.

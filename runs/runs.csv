@@ -46,3 +46,7 @@ flat-12,2026-12-21,9ed6f30,pmon_top,flat timing of the signed-off layouts in fun
 signoff-slice-4,2026-12-21,9ed6f30,pmon_slice,whole sign-off run (PASS),10.0,0.0,5.0,0,0,8844,45.2
 signoff-top-3,2026-12-21,9ed6f30,pmon_top,whole sign-off run (IR open; stopped in DRC),63.9,0.0,5.9,0,not finished,not run,not run
 ir-1,2026-12-21,d5697dd,pmon_top,sign-off slack and IR drop on the new grid (--only),32.4,0.0,6.2,not run,not run,not run,not run
+flat-13,2026-12-21,579857e,pmon_top,flat timing of the release layouts in func and scan_shift,29.5,0.0,6.1,not run,not run,not run,not run
+record-top-1,2026-12-21,579857e,pmon_top,sign-off figures of the release layout (--record --only),83.8,0.0,6.3,0,not run,2572,83.6
+release-1.0-slice,2026-12-21,579857e,pmon_slice,release run (SIGNOFF PASS),10.0,0.0,5.0,0,0,8844,45.2
+release-1.0-top,2026-12-21,3b2aa0d,pmon_top,release run (SIGNOFF PASS),83.8,0.0,6.3,0,0,2572,83.6

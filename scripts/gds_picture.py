@@ -20,8 +20,9 @@ view.load_layout(gds, True)
 view.max_hier()
 
 # Keep the signal metals and leave out the supply layers above M7
-# ASAP7 draws M1 to M9 on GDS layers 15 to 89 in steps of ten, datatype 0.
-shown = {15, 20, 30, 40, 50, 60, 70}
+# ASAP7 draws M1 on GDS layer 19 and M2 to M9 on layers 20 to 90 in steps of
+# ten, datatype 0.
+shown = {19, 20, 30, 40, 50, 60, 70}
 layer = view.begin_layers()
 count = 0
 while not layer.at_end():
@@ -31,8 +32,8 @@ while not layer.at_end():
     view.set_layer_properties(layer, props)
     count += props.visible
     layer.next()
-if count == 0:
-    sys.exit("picture: no layer of M1 to M7 found in " + gds)
+if count != len(shown):
+    sys.exit(f"picture: {count} of the {len(shown)} layers M1 to M7 found in {gds}")
 
 view.zoom_fit()
 view.save_image(out, width, height)

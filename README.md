@@ -11,100 +11,96 @@ from the south edge to the slices at a fixed latency of three cycles, returns
 the alarms, distributes the tick and serves a 32-bit AHB-Lite slave on the
 fabric clock.
 
-![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
+![Assembled block](doc/images/pmon_assembled.png)
 
-The slice is signed off: its whole sign-off run says SIGNOFF PASS, with
-28 checks passing, power and IR drop among them (signoff-slice-4). The top
-is not signed off. In its whole run (signoff-top-3) every check that has
-reported passes but one: its static IR drop on VSS reads 1.74% against the
-top's 1.0%, since each slice now counts with the power of its own run, and
-stands open in `signoff/pending`. The run was stopped before the end of
-the session with DRC on 323 of its 478 windows, so DRC, levels, goals and
-record have no verdict in it; the top's DRC passed in its previous whole
-run on an earlier layout (signoff-top-2). Both levels are routed with
-their GDS and hand-off views, and the project's own checks all pass on the
-routed layouts. What is met and what is open is below.
+The picture is the assembled GDS of release 1.0, M1 to M7, with the eight
+slices drawn in full (RX in the west column, TX mirrored in the east, clients
+0 to 3 from south to north) and the tap stations along the south edge.
 
-RTL freeze: the RTL in `rtl/` is frozen as it stands at commit f81107a, and
-the freeze is declared in runs/rtl-freeze.rst. A later RTL change needs a
-reason from a report, a review or a failing test.
+## Release 1.0
+
+Release 1.0 is commit 3b2aa0d. Both levels are signed off: `make signoff`
+built them from a clean checkout, and `signoff run --release` said SIGNOFF
+PASS on the slice (29 checks) and on the top (30 checks), with
+nothing open in `signoff/pending`. Flat timing across both levels closes in
+both modes at SS and FF, and every own check passes on the routed layouts.
+The record is runs/release-1.0.rst, and the integration notes
+(doc/integration.rst) hand the block over to chip integration.
+
+What stays open is listed below: the top's hold buffers over their aim, the
+mutant survivors without a better test, the bench's run time, and the
+estimates that rest on the memories' typical-only model.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`, commits in
-`runs/runs.csv`). All come from the routed and extracted layouts that the
-flow targets built from commit 9ed6f30 (the commits after it change no
-layout input), whose whole sign-off runs are signoff-slice-4 and
-signoff-top-3, and flat timing is run flat-12 on those same layouts. The
-top alone is timed with the slices' Liberty views, which leave out the paths
-inside a slice; flat timing reads both levels whole. The memories have a
-typical-only model, so every timing figure that touches them is an estimate.
-The top's power and IR drop count each slice with the power of its own
-run, so they are estimates as well.
+Figures come from the runs of release 1.0 (records in `runs/`, commits in
+`runs/runs.csv`), on the layouts that `make signoff` built from a clean
+checkout. The top alone is timed with the slices' Liberty views, which leave
+out the paths inside a slice; flat timing (run flat-13) reads both levels
+whole. The memories have a typical-only model, so every timing figure that
+touches them is an estimate. The top's power and IR drop count each slice
+with the power of its own run, so they are estimates as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | signoff-slice-4 |
-| hold at FF, slice | no violation | +5.0 ps | signoff-slice-4 |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +63.9 ps | signoff-top-3 |
-| hold at FF, top | no violation | +5.9 ps | signoff-top-3 |
-| scan shift | 100 MHz | passes in both whole runs; flat hold +5.8 ps at FF | signoff-slice-4, signoff-top-3, flat-12 |
-| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +5.8 ps at FF in both modes; row 4 tap hop +189.5 ps | flat-12 |
-| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 214.7 ps, slice 126.6 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-12, share-1 |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | release, slice |
+| hold at FF, slice | no violation | +5.0 ps | release, slice |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +83.8 ps | release, top |
+| hold at FF, top | no violation | +6.3 ps | release, top |
+| scan shift | 100 MHz | passes in both release runs; flat hold +6.1 ps at FF | release, flat-13 |
+| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.1 ps at FF in both modes; edges of a row 4 slice +173.8 ps setup, +10.1 ps hold | flat-13 |
+| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 215.0 ps, slice 124.9 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-13 |
+| slice clock offset | within 5% of the period (44 ps) | at most 29.7 ps at SS (row 3) and 37.6 ps at FF (row 4) | flat-13 |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | signoff-top-3 |
-| slice utilization | 46% | 45.2% | signoff-slice-4 |
-| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | signoff-slice-4, signoff-top-3 |
-| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check on the routed top |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; sign-off routing, DRC and LVS pass on the slice, and routing and LVS on the top (its DRC not finished), with the top on M2 to M7 and its grid on M8 and M9 | signoff-slice-4, signoff-top-3 |
-| SLVT cells | at most 35% | 6.7% slice, 6.5% top | floorplan checks on the routed layouts |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.72% on VDD and 1.74% on VSS, open; slice plus top at the worst slice 2.33% on VDD and 3.35% on VSS | signoff-slice-4, signoff-top-3 |
-| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 665 mW with each slice at its own run's figure | signoff-slice-4, signoff-top-3 |
-| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top passes | signoff-slice-4, signoff-top-3 |
-| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top passes, with the five survivors below | signoff-slice-4, signoff-top-3 |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | release, top |
+| slice utilization | 46% | 45.2% | release, slice |
+| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | release, both |
+| channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | release, both |
+| SLVT cells | at most 35% | 6.7% slice, 6.0% top | floorplan checks |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.28 mV) and 0.63% on VSS (4.44 mV); slice plus top at the worst slice 2.51% on VDD and 2.24% on VSS | release, both; ir-1 |
+| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 664.9 mW with each slice at its own run's figure | release, both |
+| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | release, both |
+| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top 26 of 30 (19 of 20) | release, both |
 | slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice, synthesized | signoff-slice-4, signoff-top-3 |
-| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,286 top, over the aim (1,999 on an earlier build) | hold-1 |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice and 9,408 top, synthesized | release, both |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,226 top, over the aim | hold-report of the release build |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | signoff-slice-4, signoff-top-3 |
+| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | release, both |
 
-The slice is about twice the planned size, so the die is 301.32 x 764.10 um
-rather than 240 x 610 um (plan, section Floorplan). The pictures above are
-the routed slice and top of that build, made by `make images`.
+"release, slice" and "release, top" are the two `signoff run --release` runs
+of runs/release-1.0.rst. The slice is about twice the planned size, so the
+die is 301.32 x 764.10 um rather than 240 x 610 um (plan, section
+Floorplan). The pictures below are the routed slice and the routed top of
+the release build, made by `make images`.
+
+![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
 ## Open items and known weaknesses
 
-- The top's static IR drop on VSS is 1.74% (12.2 mV) against its 1.0%,
-  and 0.72% on VDD (signoff-top-3). Each slice now counts with the
-  81.34 mW of its own run rather than its Liberty view. Every TX slice
-  reads 12.2 mV and every RX slice 9.5 mV, the same in all four rows, so
-  the drop lies in the grid that joins each slice (M7 to M9) rather than
-  along the M9 straps. With the slice's own 1.61%, the worst slice sees
-  3.35% on VSS against the 3% that both levels share. The top's grid over
-  the slices has not been reworked yet (`signoff/pending`).
-- The top's whole run on these layouts was stopped in DRC, on 323 of its
-  478 windows, so its DRC, levels, goals and record checks have no verdict
-  (signoff-top-3).
-- On the signed-off layouts every slice's registers stand within 22.8 ps
-  of the top's (flat-12), but row 4 lands on time only when the top's
-  clock tree comes out deep enough: on an earlier build of the same flow it
-  stood 50.5 ps after the top's at SS and 71.5 ps at FF (flat-11). The
-  plan, section Clocking, gives why and why such an offset is accepted:
-  every path across the slices' edges is timed flat with it and met, the
-  tightest being the readout request into row 4 (hold +6.6 ps at FF).
-- The top's part of the tap hop meets its 220 ps share by 5.3 ps at SS.
-  The top's layout flow holds the share and the 60 ps earliest tap_in
+- The top misses its aim of 2,000 hold buffers with 2,226 on the release
+  layout. 1,697 of them pad the tap inputs to the edge registers, whose hold
+  counts from the early clock of the top's reference register while they
+  capture on their own late clock, so the class grows with the depth of the
+  top's tree (hold-1).
+- The top's layout flow holds the 220 ps share and the 60 ps earliest tap_in
   arrival on the row 1 lanes itself, in place of the slice views' checks
-  there, because the views state neither budget; sign-off reads the
-  constraints alone, and flat timing judges the budgets. The launch
-  registers still stand up to about 130 um from their lanes (share-1).
-- The top misses its aim of 2,000 hold buffers on the signed-off layouts
-  with 2,286 (1,999 on an earlier build). 1,779 of them pad the tap inputs
-  to the edge registers, whose hold counts from the early clock of the
-  top's reference register while they capture on their own late clock, so
-  the class grows with the depth of the top's tree (hold-1).
+  there, with a few ps of margin. On the release layout that flow-only check
+  reads -3.3 ps of hold, while flat timing, which judges the budgets, finds
+  no lane pin early for its slice's budget and the top's share at 215.0 ps.
+  The launch registers still stand up to about 130 um from their lanes
+  (share-1).
+- Row 4 of the slices lands on time only when the top's clock tree comes out
+  deep enough: at 37.6 ps after the top's registers at FF on the release
+  layout, and 71.5 ps on an earlier build (flat-11). The plan, section
+  Clocking, gives why such an offset is accepted.
+- The top's IR drop is judged with sign-off taking each slice's current in
+  at the middle of its supply pins, once on each M7 strap; the grid places
+  its M8 straps against that line (ir-1). A drop analysis that spreads the
+  current along the straps reads far less, but was run only to compare grid
+  variants.
 - The top's power and IR drop count each slice with the power of the
   slice's own whole run, and the memories' power is the specification's
   4 mW a memory, so both are estimates.
@@ -114,26 +110,35 @@ the routed slice and top of that build, made by `make images`.
   in the first cycles after a fabric reset is kept (review case C2). A bus
   whose ready comes only from this slave could hold the flag set from
   power-up; the specification asks the bus to drive `ahb_hready` high
-  during reset, and four-state unit and review runs start at 0 for it.
+  during reset, and the four-state check (`make check-xprop`) shows no
+  control output of the slave unknown after reset when it does.
 - The mutant survivors of the slice's draw are the restart flush in block
   lock and alignment, bit 4 of one counter's pending update, the deskew
   commit, a deskew commit position bit and the bank arbiter's group pick in
-  control logic, and the interval number's bit 14. The top's are a pending
-  update's wait flag, a BER window count, the interval number's bit 15
-  (65,536 ticks away), a
-  memory write clock inverted, which a simulation without delays cannot
-  see, and a counter's active flag under an inverted frame-parser reset.
-- The bench's ten runs take 41 s of simulation, one more than the design
-  description allows; sign-off notes it and passes.
+  control logic, and the interval number's bit 14 (16,384 intervals away,
+  beyond any simulation's reach). The top's are a pending update's wait
+  flag, a BER window count, the interval number's bit 15 (65,536 ticks
+  away), a memory write clock inverted, which a simulation without delays
+  cannot see, and a counter's active flag under an inverted frame-parser
+  reset. After the release, the bench's error_burst run holds two PCS lanes
+  six blocks back, and the two deskew commit survivors then fail it when
+  planted by hand; sign-off's mutant check has not run on that bench. The
+  block lock and alignment flush, the pending update bit and the arbiter's
+  group pick still have no test that sees them (a check on the arbiter was
+  tried and did not fail on its mutant).
+- At the release the bench's ten runs took 44 s of simulation against the
+  40 s of the design description; sign-off notes it and passes. After the
+  release the testbench makes its clocks from edge processes and the model
+  scrambles a word at once, with the same stimulus and checks: 37.9 s in a
+  bench check on a loaded machine, 40.2 s in one under heavier load, so the
+  40 s is met only narrowly.
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives. The review runs use fixed reset phases and
   delays (design review, C1 to C4), not random ones.
 - Flat timing covers both modes at SS and FF; the TT corner and crosstalk
   are not run, and the three corners' SPEF are one extraction.
-- The whole sign-off runs of this build read layouts that the flow targets
-  built from committed files in a build folder kept from earlier sessions,
-  stage by stage; `make signoff` was not run again from a clean checkout
-  for them.
+- The DRC deck runs on a drawn sample of each level's windows (51 of the slice's 255 windows and 478 of the top's 2,387),
+  as sign-off draws them; the other windows were not checked.
 
 ## Building and testing
 
@@ -155,9 +160,14 @@ The sign-off of both levels:
 It synthesizes and lays out both levels (stages whose inputs have not
 changed are kept), writes the hand-off views, runs `signoff run` on the slice
 and then on the top, and then the project's own checks on the routed
-layouts. On a clean checkout it takes about three hours on 15 cores, most of
-it in the top's DRC. `SIGNOFF_LEVELS=pmon_top` runs one level, and
-`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`.
+layouts. From a clean checkout the layout of both levels takes about
+10 minutes and the own checks about 10; the two whole sign-off runs take
+about 50 minutes for the slice and about 110 minutes for the top on 15 cores.
+`SIGNOFF_LEVELS=pmon_top` runs one level, and `SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`. A release run is
+`signoff run signoff/LEVEL.toml --release` on a checkout whose
+`runs/signoff.csv` holds that layout's figures; sign-off refuses `--record`
+and `--release` together.
 
 Other targets (`make help` lists them all):
 
