@@ -37,6 +37,25 @@ Verdicts
   SIGNOFF PASS pmon_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Some lines of the two reports::
+
+  PASS  ir           2 of 2 items passed          (top)
+        drop/VDD 0.89657 % (at most 1), 6.28 mV at u_slice_rx0 (72.296, 133.65)
+        drop/VSS 0.63429 % (at most 1), 4.44 mV at u_slice_tx0 (229.92, 133.704)
+  PASS  drc          3 of 3 items passed, 6449 s  (top)
+        note: the deck ran on 478 of the die's 2387 windows; --seed draws others
+        note: 280503 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed          (top)
+        pmon_slice: build/signoff/pmon_slice/report.json says PASS
+  PASS  record       16 of 16 items passed        (both)
+  PASS  mutants      (top) 26 of 30 caught, control 19 of 20
+  PASS  mutants      (slice) 27 of 30 caught, control 16 of 20
+
+The DRC figure counts windows, not markers: sign-off draws a sample of
+windows over the die, runs the kit's deck in each, and judges every marker
+except those of the rules that the kit's own cells break everywhere. Both
+levels had no judged marker in their windows.
+
 Figures
 -------
 
