@@ -121,17 +121,19 @@ the release build, made by `make images`.
   away), a memory write clock inverted, which a simulation without delays
   cannot see, and a counter's active flag under an inverted frame-parser
   reset. After the release, the bench's error_burst run holds two PCS lanes
-  six blocks back, and the two deskew commit survivors then fail it when
-  planted by hand; sign-off's mutant check has not run on that bench. The
-  block lock and alignment flush, the pending update bit and the arbiter's
-  group pick still have no test that sees them (a check on the arbiter was
-  tried and did not fail on its mutant).
+  six blocks back, and the two deskew commit survivors then fail it, planted
+  by hand and in sign-off's own mutant check: in CI on commit 1d2f2d6 the
+  slice's draw caught 27 of 30 and 18 of 20 in control. The block lock and
+  alignment flush, the pending update bit and the arbiter's group pick still
+  have no test that sees them (a check on the arbiter was tried and did not
+  fail on its mutant).
 - At the release the bench's ten runs took 44 s of simulation against the
   40 s of the design description; sign-off notes it and passes. After the
   release the testbench makes its clocks from edge processes and the model
   scrambles a word at once, with the same stimulus and checks: 37.9 s in a
-  bench check on a loaded machine, 40.2 s in one under heavier load, so the
-  40 s is met only narrowly.
+  bench check on a loaded machine, but 44.5 s for the slice's and 38.9 s for
+  the top's under the full load of CI, so the 40 s is met only on a lightly
+  loaded machine.
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives. The review runs use fixed reset phases and
   delays (design review, C1 to C4), not random ones.
