@@ -240,7 +240,12 @@ alignment marker lock, lane map, deskew, BER monitor) as a restart does, and
 the lanes lock again from scratch. Lock and alignment losses caused by the
 change are not counted. Blocks already past the deskew are decoded and counted
 as usual. With ``CTRL.ENABLE`` low every chunk and FEC report is ignored; the
-lane state is cleared in the same way, without counting.
+lane state is cleared in the same way, without counting, and the slice's alarms
+read 0 (section Alarms).
+
+A register write takes effect at the end of the cycle in which the slice
+executes it, two cycles after the request is on ``reg_req_in``. That cycle is
+called W below. ``CTRL`` reads the new value from W+1 on.
 
 Block lock
 ~~~~~~~~~~
@@ -649,7 +654,8 @@ indexes read 0 and ignore writes. Fields not listed read 0.
      - ``CTRL``
      - RW
      - 0x00000002
-     - bit 0 ``MODE_40G``; bit 1 ``ENABLE``
+     - bit 0 ``MODE_40G``; bit 1 ``ENABLE`` (0 takes the client out of
+       service, section Alarms)
    * - 0x02
      - ``AM_SPACING``
      - RW
@@ -800,7 +806,8 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
    * - 0x0008
      - ``ALARMS``
      - RO
-     - bit 3s+k is alarm k of slice s, synchronized to ``clk_fab``
+     - bit 3s+k is alarm k of slice s, synchronized to ``clk_fab``; 0 for a
+       slice with ``CTRL.ENABLE`` = 0 (section Alarms)
    * - 0x000C
      - ``ALARM_STICKY``
      - RW1C
@@ -859,6 +866,14 @@ Resets of one domain
        ERROR response; an access waiting for an answer when the reset is seen
        ends with ERROR. The top's own registers keep working. Counters and
        intervals restart from 0.
+   * - core reset with a slice disabled
+     - The slice's alarms read 111 in reset, its ``CTRL`` returns to
+       ``ENABLE`` = 1, and from the end of the reset its alarms follow the live
+       conditions (011 until its lanes lock and align). Software disables it
+       again as section Alarms describes.
+   * - ``CTRL`` write during a core reset
+     - Ends with ERROR, as every access that needs the core, and changes
+       nothing in the slice.
    * - fabric reset (``rst_fab_n`` low) alone
      - The AHB slave and the fabric side of the handshake reset. The readout
        master keeps a request that is already on a chain, takes its answer
@@ -937,6 +952,58 @@ south-edge register at most three cycles after it changes in the slice's flop:
 it crosses the centre channel in one cycle, passes one station and enters the
 south-edge register, which drives ``alarm_<dir><n>``. All alarms are 1 while
 the slice is in reset, and 0 bits say the condition is clear.
+
+A client that software takes out of service (``CTRL.ENABLE`` = 0) reads clear.
+The alarm flops take the live conditions while ``ENABLE`` is 1 and 000 while it
+is 0, so in cycle t+1 ``alarm_out`` is 111 if the slice was in reset in cycle
+t, the live conditions of cycle t if ``ENABLE`` was 1, and 000 otherwise. The
+mask adds no pipeline stage. For a write in cycle W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - ``alarm_out`` in W+1
+     - ``alarm_out`` from W+2
+   * - ``ENABLE`` 1 to 0
+     - the live conditions of W
+     - 000, for as long as ``ENABLE`` stays 0
+   * - ``ENABLE`` 0 to 1
+     - 000
+     - the live conditions, as after a reset
+   * - ``ENABLE`` unchanged
+     - the live conditions, or 000 if disabled
+     - the same
+
+A condition that rises in W itself, while the slice is being disabled, is
+therefore 1 for one cycle in W+1 and 0 from W+2. The fabric's synchronizer may
+or may not take such a pulse: ``ALARMS`` may show it for one ``clk_fab`` cycle,
+and it may or may not set its ``ALARM_STICKY`` bit.
+
+Disabling restarts the lanes, so when ``ENABLE`` returns to 1 loss of block lock
+and loss of alignment read 1 from W+2 until the lanes lock and align again. At
+100G with a marker every 16,384 blocks a lane, alignment takes two markers a
+lane and the deskew start, about 0.5 ms, and ``ALARMS``, ``ALARM_STICKY`` and
+``TOP_STATUS`` bit 2 show loss of alignment for that time. Mask the client in
+``ALARM_MASK`` until it aligns if the summary must stay clear. The change of
+``ENABLE`` itself never makes an alarm 1 that the live conditions do not
+have.
+
+The write to ``CTRL`` completes on the AHB after the masked alarms have reached
+``alarm_<dir><n>``. A read of ``ALARMS`` or a write of one to ``ALARM_STICKY``
+issued as the next transfer after that write sees them, apart from the
+one-cycle pulse above.
+
+A core reset sets ``CTRL`` back to its reset value, ``ENABLE`` = 1, in every
+slice, so every client that software had disabled reads its live alarms again
+after the reset (loss of block lock and loss of alignment until it locks). To
+take such clients out of service again, software must:
+
+#. wait until ``TOP_STATUS`` bit 0 reads 0,
+#. write ``CTRL`` of each client with ``ENABLE`` = 0, and write it again if
+   the transfer ends with ERROR, which it does until the fabric side sees the
+   core out of reset and the handshake idle,
+#. clear ``ALARM_STICKY`` by writing one to the bits of those clients.
 
 Latencies
 ---------
