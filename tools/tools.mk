@@ -15,10 +15,10 @@ MEMORY_LIBS := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7)/lib/NLDM/fakere
 .PHONY: synth-slice synth-top equiv-slice equiv-slice-fault
 
 # synthesis
-synth-slice: build/synth/pmon_slice/synth.v
-synth-top: build/synth/pmon_top/synth.v
+synth-slice: $(SYNTH_DIR)/pmon_slice/synth.v
+synth-top: $(SYNTH_DIR)/pmon_top/synth.v
 
-build/synth/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools/synth.tcl
+$(SYNTH_DIR)/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	printf '%s\n' $(SLICE_FILES) > $(@D)/files.f
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl pmon_slice $(@D) $(@D)/files.f constraints/pmon_slice.sdc "" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -26,12 +26,12 @@ build/synth/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools/
 	@grep '^synthesis:' $(@D)/synth.log
 	@cat $(@D)/vt.rpt
 
-# The top reads the slow view of the placed slice, so that synthesis times
-# the paths into the slices. A clean build and a later one then give the
-# same netlist.
-SLICE_SLOW_VIEW := build/flow/pmon_slice/abstract/pmon_slice_SS.lib
+# The top reads the slow view of the placed release 1.0 slice, so that
+# synthesis times the paths into the slices. A clean build and a later one
+# then give the same netlist.
+SLICE_SLOW_VIEW := $(BASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib
 
-build/synth/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
+$(SYNTH_DIR)/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
 	SYNTH_BOX_LIBS="$(SLICE_SLOW_VIEW)" SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl pmon_top $(@D) $(@D)/files.f constraints/pmon_top.sdc pmon_slice > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
