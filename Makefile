@@ -6,9 +6,13 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # sources in compile order
-RTL_COMMON := rtl/common/pmon_pkg.sv $(filter-out rtl/common/pmon_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
-RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR and SYNTH_DIR name another copy of the sources and its netlists,
+# as the rebuild of the release 1.0 layouts does.
+RTL_DIR ?= rtl
+SYNTH_DIR ?= build/synth
+RTL_COMMON := $(RTL_DIR)/common/pmon_pkg.sv $(filter-out $(RTL_DIR)/common/pmon_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv)))
+RTL_SLICE := $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+RTL_TOP := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 SLICE_FILES := $(RTL_COMMON) $(RTL_SLICE)
 TOP_FILES := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
@@ -16,8 +20,8 @@ TOP_FILES := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 # Hand-over paths between synthesis and layout. The layout flow sets the
 # placed views, and these defaults hold only without it.
 -include flow/flow.mk
-SLICE_SYNTH := build/synth/pmon_slice/synth.v
-TOP_SYNTH := build/synth/pmon_top/synth.v
+SLICE_SYNTH := $(SYNTH_DIR)/pmon_slice/synth.v
+TOP_SYNTH := $(SYNTH_DIR)/pmon_top/synth.v
 SLICE_PLACED_DEF ?= build/flow/pmon_slice/ci/placed.def
 SLICE_PLACED_NETLIST ?= build/flow/pmon_slice/ci/placed.v
 TOP_PLACED_DEF ?= build/flow/pmon_top/4_detail_place.def
@@ -28,7 +32,7 @@ include tests/checks.mk
 include tests/flat.mk
 include tests/units.mk
 
-.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff hold-report signoff
+.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff hold-report signoff record
 
 help:
 	@echo "designs          regenerate designs/*.json from the source folders"
@@ -50,6 +54,9 @@ help:
 	@echo "handoff          hand-off views of both routed levels in $(HANDOFF_DIR)"
 	@echo "hold-report      hold buffers of both routed levels, by the ends they pad"
 	@echo "signoff          both levels from synthesis to GDS, the sign-off command and the own checks"
+	@echo "record           the figures of a release: the slice's whole sign-off and the top's figures, into runs/signoff.csv"
+	@echo "base-top         the routed release 1.0 layouts that release 1.1 changes, in build/base"
+	@echo "check-base       the rebuilt release 1.0 layouts against their digests"
 	@echo "ci               what continuous integration runs"
 
 # design descriptions
@@ -175,8 +182,9 @@ hold-report:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= pmon_slice pmon_top
-SIGNOFF_OWN_CHECKS := check-units check-review check-review-test flat-timing flat-timing-test check-scan check-scan-test \
-  check-xprop check-xprop-test check-floorplan-slice check-floorplan-test check-floorplan-top check-floorplan-top-test
+SIGNOFF_OWN_CHECKS := check-base check-base-test check-units check-review check-review-test flat-timing flat-timing-test \
+  check-scan check-scan-test check-xprop check-xprop-test check-floorplan-slice check-floorplan-test check-floorplan-top \
+  check-floorplan-top-test
 
 signoff:
 	mkdir -p build/signoff-logs
@@ -196,6 +204,26 @@ signoff:
 	    echo "signoff: PASS $$check"; else echo "signoff: FAIL $$check"; tail -5 build/signoff-logs/$$check.log; status=1; fi; \
 	done; \
 	exit $$status
+
+# Figures of a release
+# The slice's whole run comes first and writes its report where the top's
+# run reads it: the top counts each slice's power from that report, and its
+# levels check needs it to have passed. The top's figures then come from runs
+# of the checks that give them, DRC aside. Commit runs/signoff.csv and run
+# make signoff SIGNOFF_FLAGS=--release on a clean checkout of that commit.
+RECORD_TOP_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions,frozen
+
+record:
+	mkdir -p build/signoff-logs
+	$(MAKE) --no-print-directory synth-slice synth-top
+	$(MAKE) --no-print-directory handoff
+	signoff run signoff/pmon_slice.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/pmon_slice \
+	  > build/signoff-logs/record-pmon_slice.log 2>&1 || { tail -30 build/signoff-logs/record-pmon_slice.log; exit 1; }
+	@tail -3 build/signoff-logs/record-pmon_slice.log
+	signoff run signoff/pmon_top.toml -j $(SIGNOFF_THREADS) --record --only $(RECORD_TOP_CHECKS) \
+	  --out build/signoff-record/pmon_top > build/signoff-logs/record-pmon_top.log 2>&1 || { tail -30 build/signoff-logs/record-pmon_top.log; exit 1; }
+	@tail -3 build/signoff-logs/record-pmon_top.log
+	@echo "record: figures of both levels in runs/signoff.csv"
 
 # Continuous integration. The sign-off checks of the sources and the layout
 # steps run side by side, each on its own threads, and each writes a log of

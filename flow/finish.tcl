@@ -6,7 +6,7 @@ source $flow_dir/$block/clock.tcl
 source $flow_dir/$block/route.tcl
 source $flow_dir/$block/eco.tcl
 source $flow_dir/corners.tcl
-flow_open_corners 8_eco
+flow_open_corners [flow_env FLOW_FINISH_FROM 8_eco]
 
 # Write the routed layout and netlist
 # The DEF is written ahead of extraction, which drops the router's patches.

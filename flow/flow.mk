@@ -5,8 +5,8 @@ EXTRACT_TOOL ?= openroad
 PICTURE_TOOL ?= openroad
 FLOW_THREADS ?= 4
 FLOW_BUILD ?= build/flow
-SLICE_NETLIST ?= build/synth/pmon_slice/synth.v
-TOP_NETLIST ?= build/synth/pmon_top/synth.v
+SLICE_NETLIST ?= $(SYNTH_DIR)/pmon_slice/synth.v
+TOP_NETLIST ?= $(SYNTH_DIR)/pmon_top/synth.v
 SLICE_SDC ?= constraints/pmon_slice.sdc
 TOP_SDC ?= constraints/pmon_top.sdc
 
@@ -42,8 +42,97 @@ top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2
   cts-top global-route-top route-top eco-top finish-top gds-top views-top \
   cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
-  picture-slice picture-top FORCE
+  picture-slice picture-top func-eco-slice func-eco-top FORCE
 FORCE:
+
+# Release 1.1
+# Release 1.1 is a functional ECO on the routed layouts of release 1.0. The
+# build takes the change back from a copy of the RTL, lays out release 1.0
+# from it in build/base exactly as that release was made, and then changes
+# the routed slice by the ECO stage below. The routed top is kept and timed
+# on the new slice views. Both finish stages start from the ECO stage, and
+# everything after them (GDS, views, sign-off) reads the release 1.1
+# layouts in FLOW_BUILD. Inside the rebuild of release 1.0 (BASE_BUILD set)
+# the finish stages start from the flow's own ECO stage, as in that release.
+BASE_DIR := build/base
+BASE_FLOW := $(BASE_DIR)/flow
+BASE_PATCH := flow/release/rtl-1.1.patch
+BASE_BUILD ?=
+FINISH_FROM := $(if $(BASE_BUILD),8_eco,9_func_eco)
+BASE_MAKE := $(MAKE) --no-print-directory BASE_BUILD=1 RTL_DIR=$(BASE_DIR)/rtl SYNTH_DIR=$(BASE_DIR)/synth FLOW_BUILD=$(BASE_FLOW)
+ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+
+.PHONY: base-rtl base-slice base-top check-base check-base-test
+
+# Sources of release 1.0, written only where their content changes
+base-rtl:
+	@rm -rf $(BASE_DIR)/rtl.new
+	@mkdir -p $(BASE_DIR)
+	@cp -r rtl $(BASE_DIR)/rtl.new
+	@patch -R -p2 -s -d $(BASE_DIR)/rtl.new < $(BASE_PATCH) || { echo "base: $(BASE_PATCH) does not take back from rtl/"; exit 1; }
+	@rsync -rc --delete $(BASE_DIR)/rtl.new/ $(BASE_DIR)/rtl/
+	@rm -rf $(BASE_DIR)/rtl.new
+	@echo "base: release 1.0 sources in $(BASE_DIR)/rtl"
+
+# Routed layouts of release 1.0
+base-slice: base-rtl
+	$(BASE_MAKE) synth-slice
+	$(BASE_MAKE) finish-slice views-slice
+
+base-top: base-slice
+	$(BASE_MAKE) synth-top
+	$(BASE_MAKE) finish-top
+
+ifeq ($(BASE_BUILD),)
+$(BASE_FLOW)/pmon_slice/final.def $(BASE_FLOW)/pmon_slice/final.v: base-slice
+$(BASE_FLOW)/pmon_top/final.def: base-top
+$(BASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib: base-rtl FORCE
+	$(BASE_MAKE) synth-slice
+	$(BASE_MAKE) $@
+endif
+
+# The rebuilt layouts must be those of release 1.0
+# Two rebuilds, one from the release's own commit and one from the sources
+# taken back here, gave these DEF digests. BASE_CHECK_DIR lets the test
+# below give the check a changed layout.
+BASE_DIGESTS := flow/release/release-1.0.md5
+BASE_CHECK_DIR ?= $(BASE_FLOW)
+
+check-base: $(if $(filter $(BASE_FLOW),$(BASE_CHECK_DIR)),base-top)
+	@status=0; while read digest name; do \
+	  case "$$digest" in \#*|"") continue;; esac; \
+	  actual=$$(md5sum < $(BASE_CHECK_DIR)/$$name | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$digest" ]; then echo "check-base: PASS $$name is the release 1.0 layout"; \
+	  else echo "check-base: FAIL $$name has digest $$actual, release 1.0 has $$digest"; status=1; fi; \
+	done < $(BASE_DIGESTS); exit $$status
+
+# The check must fail on a slice layout with one cell moved
+check-base-test: base-top
+	@rm -rf $(FLOW_BUILD)/check_base_bad && mkdir -p $(FLOW_BUILD)/check_base_bad/pmon_slice $(FLOW_BUILD)/check_base_bad/pmon_top
+	@cp $(BASE_FLOW)/pmon_top/final.def $(FLOW_BUILD)/check_base_bad/pmon_top/
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
+	  $(BASE_FLOW)/pmon_slice/final.def > $(FLOW_BUILD)/check_base_bad/pmon_slice/final.def
+	@if $(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD)/check_base_bad; then \
+	  echo "check-base-test: the check passed a slice with a moved cell"; exit 1; fi
+	@echo "check-base-test: the check failed the changed layout"
+
+# Slice ECO patch, from the new synthesis against the routed netlist
+$(SLICE_OUT)/eco_patch.sum: FORCE $(SLICE_NETLIST) $(BASE_FLOW)/pmon_slice/final.v
+	@$(call flow_sum,flow/eco_patch.py $(SLICE_NETLIST) $(BASE_FLOW)/pmon_slice/final.v)
+$(SLICE_OUT)/eco_patch.tcl: $(SLICE_OUT)/eco_patch.sum
+	@echo "flow: pmon_slice eco_patch"
+	python3 flow/eco_patch.py --routed $(BASE_FLOW)/pmon_slice/final.v --new $(SLICE_NETLIST) \
+	  --lib $(ECO_LIBS) --out $@ > $(SLICE_OUT)/eco_patch.log 2>&1 || { tail -5 $(SLICE_OUT)/eco_patch.log; exit 1; }
+	@grep "^eco_patch:" $(SLICE_OUT)/eco_patch.log
+
+# Slice ECO on the routed release 1.0 slice
+$(SLICE_OUT)/9_func_eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(BASE_FLOW)/pmon_slice/final.def
+	@$(call flow_sum,flow/func_eco.tcl $(LATE_LIB) flow/pmon_slice/route.tcl $(SLICE_SDC) $(SLICE_OUT)/eco_patch.tcl $(BASE_FLOW)/pmon_slice/final.def)
+$(SLICE_OUT)/9_func_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
+$(SLICE_OUT)/9_func_eco.odb: $(SLICE_OUT)/9_func_eco.sum
+	$(call slice_run,flow/func_eco.tcl,9_func_eco,FLOW_ECO_START=$(BASE_FLOW)/pmon_slice/final.odb FLOW_ECO_PATCH=$(SLICE_OUT)/eco_patch.tcl)
+
+func-eco-slice: $(SLICE_OUT)/9_func_eco.odb
 
 # Slice stages
 $(SLICE_OUT)/1_floorplan.sum: FORCE
@@ -110,10 +199,10 @@ $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_eco.sum
 
 eco-slice: $(SLICE_OUT)/8_eco.odb
 
-$(SLICE_OUT)/final.sum: FORCE $(SLICE_OUT)/8_eco.odb
-	@$(call flow_sum,flow/finish.tcl flow/pmon_slice/route.tcl flow/pmon_slice/eco.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/8_eco.odb)
+$(SLICE_OUT)/final.sum: FORCE $(SLICE_OUT)/$(FINISH_FROM).odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_slice/route.tcl flow/pmon_slice/eco.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/$(FINISH_FROM).odb)
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/final.sum
-	$(call slice_run,flow/finish.tcl,final)
+	$(call slice_run,flow/finish.tcl,final,FLOW_FINISH_FROM=$(FINISH_FROM))
 
 finish-slice: $(SLICE_OUT)/final.odb
 
@@ -277,12 +366,21 @@ $(TOP_OUT)/8_eco.odb: $(TOP_OUT)/8_eco.sum
 
 eco-top: $(TOP_OUT)/8_eco.odb
 
-$(TOP_OUT)/final.sum: FORCE $(TOP_OUT)/8_eco.odb
-	@$(call flow_sum,flow/finish.tcl flow/pmon_top/route.tcl flow/pmon_top/eco.tcl $(TOP_LATE_LIB) $(TOP_OUT)/8_eco.odb)
+$(TOP_OUT)/final.sum: FORCE $(TOP_OUT)/$(FINISH_FROM).odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_top/route.tcl flow/pmon_top/eco.tcl $(TOP_LATE_LIB) $(TOP_OUT)/$(FINISH_FROM).odb)
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.sum
-	$(call top_run,flow/finish.tcl,final)
+	$(call top_run,flow/finish.tcl,final,FLOW_FINISH_FROM=$(FINISH_FROM))
 
 finish-top: $(TOP_OUT)/final.odb
+
+# Routed release 1.0 top on the new slice views
+$(TOP_OUT)/9_func_eco.sum: FORCE $(BASE_FLOW)/pmon_top/final.def $(TOP_SLICE_VIEWS)
+	@$(call flow_sum,flow/top_relink.tcl $(TOP_LATE_LIB) $(BASE_FLOW)/pmon_top/final.def)
+$(TOP_OUT)/9_func_eco.odb: private FLOW_THREADS = $(TOP_LATE_THREADS)
+$(TOP_OUT)/9_func_eco.odb: $(TOP_OUT)/9_func_eco.sum
+	$(call top_run,flow/top_relink.tcl,9_func_eco,FLOW_ECO_START=$(BASE_FLOW)/pmon_top/final.odb)
+
+func-eco-top: $(TOP_OUT)/9_func_eco.odb
 
 # Top GDS, with the routed slice's layout merged in
 TOP_SLICE_GDS ?= $(SLICE_OUT)/final.gds

@@ -10,6 +10,14 @@ synth = "build/synth/pmon_top/synth.v"
 def = "build/flow/pmon_top/final.def"
 gds = "build/flow/pmon_top/final.gds"
 
+# Release 1.1 keeps the routed top of release 1.0, which the build lays out
+# again from the sources of that release, and merges the changed slice
+# into its GDS.
+[frozen]
+start = "build/base/flow/pmon_top/final.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pmon_top.sdc"]
