@@ -257,3 +257,156 @@ with no slave selected, clears the flag in the first cycle. Four-state
 simulation shows the same loop as an unknown that never resolves, so the
 review runs start every register at 0. The design is not changed for it,
 and the integration note in the specification states the bus's duty.
+
+Review of the change for release 1.1
+------------------------------------
+
+The change request of release 1.1 (alarms of a disabled client read clear)
+was reviewed before the RTL in two rounds. The first round (C1.1 to C1.5)
+settled what the request left open. The second was made by a reviewer given
+only the requirements and the changed sections of the specification (Alarms,
+the ``CTRL`` register and mode, the register chain, the top's registers and
+resets), who worked concrete cases through them (R11.1 to R11.8). Each
+finding has its failing case, the fix that the specification or the flow
+carries, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1.1
+     - Lane 7 takes its 65th invalid header in cycle W, the cycle of the
+       ``ENABLE`` = 0 write. ``alarm_out`` is 001 in W+1, since ``ENABLE``
+       still read 1 in W, and 000 from W+2: one 0.89 ns pulse, which the
+       2.5 ns fabric synchronizer catches on about one phase in three.
+     - minor
+     - The mask takes the enable register as it is, so it acts from W+2
+       with no added stage; one more core cycle would let an
+       ``ALARM_STICKY`` clear issued right after the write be lost on a
+       row 4 slice. The specification states the pulse and that the fabric
+       registers may or may not take it.
+     - bench run ``test=alarm_disable`` (a condition rising in W, both
+       outcomes accepted)
+   * - C1.2
+     - A healthy 100G client is enabled again. From W+2 the alarms read 011;
+       loss of lock clears after 64 blocks a lane, but alignment needs two
+       markers and the deskew start, so ``ALARMS``, ``ALARM_STICKY`` and
+       ``TOP_STATUS`` bit 2 show loss of alignment for up to 0.42 ms.
+     - serious
+     - After ``ENABLE`` returns to 1 the alarms follow the live state, as
+       after a reset; holding them clear would hide a client that never
+       locks. The specification gives the bound in blocks and the
+       integration notes give the period.
+     - bench run ``test=alarm_disable`` (011 checked until the lanes lock
+       and align)
+   * - C1.3
+     - Slice rx2 is disabled with a dark client and reads 000. A core reset
+       returns every slice's ``CTRL`` to ``ENABLE`` = 1, so afterwards
+       ``alarm_rx2`` reads 011 while every slice access ends with ERROR
+       until ``TOP_STATUS`` bit 0 falls.
+     - serious
+     - The reset value stays (release 1.0 behaviour). The specification
+       and the integration notes give software's sequence: wait for bit 0
+       to fall, write the slice registers again with ``CTRL`` last and
+       retry on ERROR, then clear ``ALARM_STICKY``.
+     - bench run ``test=alarm_disable`` (core reset with a slice disabled,
+       pins compared through and after it)
+   * - C1.4
+     - The planned test "disable a slice during a core reset" cannot
+       happen, since that write ends with ERROR and never reaches the slice.
+     - minor
+     - The test writes ``CTRL`` during the core reset and checks that the
+       write ends with ERROR and changes nothing.
+     - bench run ``test=alarm_disable``
+   * - C1.5
+     - The top counts each slice's power from the slice's own whole run.
+       On a fresh build without a passing slice run the top's record run
+       writes its power without the slices (14.19 mW against 664.94 mW in
+       1.0), and its release run then fails ``record``.
+     - serious
+     - ``make record`` runs the slice's whole sign-off with ``--record``
+       into the folder that the top reads before the top's record runs;
+       the figures are committed and ``make signoff`` with ``--release``
+       runs on a clean checkout of that commit, the slice first.
+     - the release procedure in the README; ``make record``
+   * - R11.1
+     - The row 4 slice answers a ``CTRL`` write in W+3 while the masked
+       alarm reaches the pin only in W+4 or W+5, so the stated order of
+       write completion against the pin does not follow from the stated
+       latencies, and a two-stage synchronizer could still hand a stale
+       value to an ``ALARMS`` read issued as the next transfer.
+     - serious
+     - The claim was measured on the RTL at several phases of the two
+       clocks, for the row 4 and row 1 slices (see the bench run), before
+       it was kept in the specification.
+     - bench run ``test=alarm_disable`` (``ALARMS`` read and
+       ``ALARM_STICKY`` clear as the next transfers)
+   * - R11.2
+     - A condition that rises in W sets an ``ALARM_STICKY`` bit through the
+       one-cycle pulse of C1.1, and the clear that software issues next can
+       meet the pulse and be lost.
+     - serious
+     - Not changed in the design: the change request keeps the mask on the
+       enable register with no added stage (C1.1). The specification states
+       that a bit set so clears with the next write of one, since the
+       disabled client's alarm then stays 0.
+     - bench run ``test=alarm_disable`` (both outcomes accepted, a second
+       clear checked)
+   * - R11.3
+     - A ``CTRL`` write cut by a short core reset could be carried out by
+       the core side after the reset while the fabric side has ended it with
+       ERROR, leaving a slice disabled that software believes enabled.
+     - serious
+     - Not possible in the design as built: after a core reset the readout
+       master takes no request until the request level has been low once,
+       so a request issued before or during the reset is never carried out
+       after it (release 1.0 RTL). The bench checks it for ``CTRL``.
+     - bench run ``test=alarm_disable`` (``CTRL`` write during the core
+       reset ends with ERROR and ``CTRL`` reads its reset value)
+   * - R11.4
+     - If the alarm return flops reset to 0 the pins read 000 through a core
+       reset.
+     - serious
+     - They reset to 1 (release 1.0 RTL). The specification now states it,
+       with the bound on the pins.
+     - bench run ``test=core_reset`` (pins at 111 in reset)
+   * - R11.5
+     - With only the minimum four core cycles of reset, the return path may
+       not yet show 111.
+     - minor
+     - The return flops are reset by the top's own synchronizer, so the pins
+       read 111 within four cycles; the specification states the bound.
+     - bench run ``test=core_reset``
+   * - R11.6
+     - ``TOP_STATUS`` bit 2 could lag ``ALARMS`` by a fabric cycle.
+     - minor
+     - Bit 2 is the OR of the unmasked bits of the same sample as
+       ``ALARMS`` (release 1.0 RTL); the specification now says so.
+     - bench run ``test=alarm_disable``
+   * - R11.7
+     - A short core reset from outside leaves no sticky record, and software
+       polling ``TOP_STATUS`` bit 0 may miss it.
+     - minor
+     - The specification states that a 1 in ``ALARMS`` or ``ALARM_STICKY``
+       of a client that software disabled means that a core reset has
+       enabled it again. No new register is added.
+     - bench run ``test=alarm_disable`` (core reset with a slice disabled)
+   * - R11.8
+     - The time to align after re-enable was given as 0.5 ms; the bound is
+       2 x ``AM_SPACING`` + 64 blocks a lane and the deskew start, 0.42 ms
+       at 100G.
+     - minor
+     - The specification gives the bound in blocks.
+     - bench run ``test=alarm_disable`` (short ``AM_SPACING``)
+
+The reviewer also listed places where the text lacked a number or was
+ambiguous. The specification now states the bit order of alarm values, that
+``STATUS`` and the lock registers show the cleared lane state while a client
+is disabled, that ``ALARMS`` can show a mix of old and new bits for one
+fabric cycle, that a core reset returns every slice register to its reset
+value, and that both resets must follow scan shifting.

@@ -243,6 +243,15 @@ the ERROR response until the fabric side sees the core out of reset and the
 handshake idle. Before the first slice access, read ``TOP_STATUS`` until bit 0
 is 0, and repeat an access that ended with ERROR.
 
+A core reset also returns every slice register to its reset value, and
+``CTRL`` to ``ENABLE`` = 1 among them, so every client that software had taken
+out of service reads its live alarms again (loss of block lock and loss of
+alignment until it locks). To restore them, wait until ``TOP_STATUS`` bit 0
+reads 0, write the slice registers again with ``CTRL`` last, repeating any
+write that ends with ERROR, and then clear their ``ALARM_STICKY`` bits. A 1 in
+``ALARMS`` for a client that software has disabled means that a core reset has
+enabled it again.
+
 A fabric reset alone resets the AHB-Lite slave and the fabric side of the
 handshake, and the core keeps counting. A transfer in its data phase when the
 reset starts is held with ``ahb_hreadyout`` low and carried out again after

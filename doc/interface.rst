@@ -40,7 +40,9 @@ is low. There is no asynchronously reset flop in the design.
 In the ``scan_shift`` mode (``scan_mode`` high) every synchronizer output is
 forced inactive, and both clocks run at 100 MHz. ``scan_en`` drives the shift
 enable of every scan flop and the test enable of every clock gate. In the
-``func`` mode ``scan_mode`` and ``scan_en`` are low.
+``func`` mode ``scan_mode`` and ``scan_en`` are low. Shifting leaves every flop
+with shift data, ``CTRL`` among them, so both resets must be applied before
+functional use.
 
 Top ports
 ---------
@@ -802,7 +804,8 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
      - ``TOP_STATUS``
      - RO
      - bit 0 core domain in reset (as seen by the fabric side); bit 1 a
-       readout is in flight; bit 2 any alarm not masked
+       readout is in flight; bit 2 any bit of ``ALARMS`` that ``ALARM_MASK``
+       does not mask, from the same sample as ``ALARMS``
    * - 0x0008
      - ``ALARMS``
      - RO
@@ -951,7 +954,14 @@ Alarms
 south-edge register at most three cycles after it changes in the slice's flop:
 it crosses the centre channel in one cycle, passes one station and enters the
 south-edge register, which drives ``alarm_<dir><n>``. All alarms are 1 while
-the slice is in reset, and 0 bits say the condition is clear.
+the slice is in reset, and 0 bits say the condition is clear. Alarm values are
+written below as bits 2:0, so 011 is loss of alignment and loss of block lock.
+
+The station and the south-edge register are set to 1 by the top's own core
+reset, so with ``clk_core`` running the pins read 111 from at most four cycles
+after ``rst_core_n`` falls until at least four cycles after it rises. The three
+bits of a slice cross to ``clk_fab`` one by one, so while they change
+``ALARMS`` can show a mix of the old and new value for one ``clk_fab`` cycle.
 
 A client that software takes out of service (``CTRL.ENABLE`` = 0) reads clear.
 The alarm flops take the live conditions while ``ENABLE`` is 1 and 000 while it
@@ -978,13 +988,19 @@ mask adds no pipeline stage. For a write in cycle W:
 A condition that rises in W itself, while the slice is being disabled, is
 therefore 1 for one cycle in W+1 and 0 from W+2. The fabric's synchronizer may
 or may not take such a pulse: ``ALARMS`` may show it for one ``clk_fab`` cycle,
-and it may or may not set its ``ALARM_STICKY`` bit.
+and it may or may not set its ``ALARM_STICKY`` bit. A bit set so clears with the
+next write of one, since the alarm of the disabled client then stays 0.
+
+While ``ENABLE`` is 0, ``STATUS``, ``BLOCK_LOCK``, ``AM_LOCK`` and the lane map
+show the cleared lane state (nothing locked, every lane mapped to 31). They are
+not masked.
 
 Disabling restarts the lanes, so when ``ENABLE`` returns to 1 loss of block lock
-and loss of alignment read 1 from W+2 until the lanes lock and align again. At
-100G with a marker every 16,384 blocks a lane, alignment takes two markers a
-lane and the deskew start, about 0.5 ms, and ``ALARMS``, ``ALARM_STICKY`` and
-``TOP_STATUS`` bit 2 show loss of alignment for that time. Mask the client in
+and loss of alignment read 1 from W+2 until the lanes lock and align again. On
+a clean signal that takes at most 2 x ``AM_SPACING`` + 64 blocks a lane and the
+deskew start: up to 0.42 ms at 100G with the default spacing of 16,384 blocks,
+and 0.21 ms at 40G. ``ALARMS``, ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show
+loss of alignment for that time. Mask the client in
 ``ALARM_MASK`` until it aligns if the summary must stay clear. The change of
 ``ENABLE`` itself never makes an alarm 1 that the live conditions do not
 have.
@@ -994,16 +1010,18 @@ The write to ``CTRL`` completes on the AHB after the masked alarms have reached
 issued as the next transfer after that write sees them, apart from the
 one-cycle pulse above.
 
-A core reset sets ``CTRL`` back to its reset value, ``ENABLE`` = 1, in every
-slice, so every client that software had disabled reads its live alarms again
-after the reset (loss of block lock and loss of alignment until it locks). To
-take such clients out of service again, software must:
+A core reset sets every slice register back to its reset value, ``CTRL`` to
+``ENABLE`` = 1 among them, so every client that software had disabled reads
+its live alarms again after the reset (loss of block lock and loss of
+alignment until it locks). A 1 in ``ALARMS`` or a set ``ALARM_STICKY`` bit of a
+client that software has disabled therefore means that a core reset has
+enabled it again. To restore the clients after a core reset, software must:
 
 #. wait until ``TOP_STATUS`` bit 0 reads 0,
-#. write ``CTRL`` of each client with ``ENABLE`` = 0, and write it again if
-   the transfer ends with ERROR, which it does until the fabric side sees the
-   core out of reset and the handshake idle,
-#. clear ``ALARM_STICKY`` by writing one to the bits of those clients.
+#. write the slice registers that it had changed, with ``CTRL`` last, and write
+   a register again if the transfer ends with ERROR, which it does until the
+   fabric side sees the core out of reset and the handshake idle,
+#. clear ``ALARM_STICKY`` by writing one to the bits of the disabled clients.
 
 Latencies
 ---------
