@@ -32,7 +32,7 @@ include tests/checks.mk
 include tests/flat.mk
 include tests/units.mk
 
-.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff hold-report signoff record
+.PHONY: help designs check-designs check-function early-slice early-top early ci ci-layout images handoff hold-report signoff record check-equiv-final
 
 help:
 	@echo "designs          regenerate designs/*.json from the source folders"
@@ -57,6 +57,7 @@ help:
 	@echo "record           the figures of a release: the slice's whole sign-off and the top's figures, into runs/signoff.csv"
 	@echo "base-top         the routed release 1.0 layouts that release 1.1 changes, in build/base"
 	@echo "check-base       the rebuilt release 1.0 layouts against their digests"
+	@echo "check-equiv-final  prove the routed slice netlist equal to the RTL"
 	@echo "ci               what continuous integration runs"
 
 # design descriptions
@@ -182,7 +183,7 @@ hold-report:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= pmon_slice pmon_top
-SIGNOFF_OWN_CHECKS := check-base check-base-test check-units check-review check-review-test flat-timing flat-timing-test \
+SIGNOFF_OWN_CHECKS := check-base check-base-test check-top-kept check-equiv-final equiv-slice-fault check-units check-review check-review-test flat-timing flat-timing-test \
   check-scan check-scan-test check-xprop check-xprop-test check-floorplan-slice check-floorplan-test check-floorplan-top \
   check-floorplan-top-test
 
@@ -204,6 +205,13 @@ signoff:
 	    echo "signoff: PASS $$check"; else echo "signoff: FAIL $$check"; tail -5 build/signoff-logs/$$check.log; status=1; fi; \
 	done; \
 	exit $$status
+
+# Equivalence of the routed slice with the RTL
+# After the release 1.1 ECO the sign-off's own equivalence check leaves the
+# CRC-32 registers undecided against the new synthesis, so this proof of
+# the final netlist against the RTL stands in for it.
+check-equiv-final: $(SLICE_OUT)/final.odb
+	$(MAKE) --no-print-directory equiv-slice NETLIST=$(SLICE_OUT)/final.v
 
 # Figures of a release
 # The slice's whole run comes first and writes its report where the top's

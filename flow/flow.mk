@@ -62,7 +62,7 @@ FINISH_FROM := $(if $(BASE_BUILD),8_eco,9_func_eco)
 BASE_MAKE := $(MAKE) --no-print-directory BASE_BUILD=1 RTL_DIR=$(BASE_DIR)/rtl SYNTH_DIR=$(BASE_DIR)/synth FLOW_BUILD=$(BASE_FLOW)
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 
-.PHONY: base-rtl base-slice base-top check-base check-base-test
+.PHONY: base-rtl base-slice base-top check-base check-base-test check-top-kept
 
 # Sources of release 1.0, written only where their content changes
 base-rtl:
@@ -97,14 +97,22 @@ endif
 # below give the check a changed layout.
 BASE_DIGESTS := flow/release/release-1.0.md5
 BASE_CHECK_DIR ?= $(BASE_FLOW)
+BASE_CHECK_LEVELS ?= pmon_slice pmon_top
 
 check-base: $(if $(filter $(BASE_FLOW),$(BASE_CHECK_DIR)),base-top)
 	@status=0; while read digest name; do \
 	  case "$$digest" in \#*|"") continue;; esac; \
+	  case " $(BASE_CHECK_LEVELS) " in *" $${name%%/*} "*) ;; *) continue;; esac; \
 	  actual=$$(md5sum < $(BASE_CHECK_DIR)/$$name | cut -d' ' -f1); \
 	  if [ "$$actual" = "$$digest" ]; then echo "check-base: PASS $$name is the release 1.0 layout"; \
 	  else echo "check-base: FAIL $$name has digest $$actual, release 1.0 has $$digest"; status=1; fi; \
 	done < $(BASE_DIGESTS); exit $$status
+
+# The routed top of release 1.1 must be that of release 1.0
+# Sign-off's frozen check refuses a start that equals the final layout, so
+# this check stands in for it at the top (signoff/pending).
+check-top-kept: $(TOP_OUT)/final.odb
+	@$(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD) BASE_CHECK_LEVELS=pmon_top
 
 # The check must fail on a slice layout with one cell moved
 check-base-test: base-top

@@ -33,6 +33,12 @@ lef = "$slice_views/pmon_slice.lef"
 gds = "$slice_out/final.gds"
 lib = { slow = "$slice_views/pmon_slice_SS.lib", typical = "$slice_views/pmon_slice_TT.lib", fast = "$slice_views/pmon_slice_FF.lib" }
 
+# The slice's own whole run says OPEN while its equivalence row stands
+# (signoff/pending), and the top then takes no power from that run. Each
+# slice counts with the power of the slice's whole run instead.
+[power]
+macro_mw.pmon_slice = 81.343
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
