@@ -53,13 +53,15 @@ FORCE:
 # on the new slice views. Both finish stages start from the ECO stage, and
 # everything after them (GDS, views, sign-off) reads the release 1.1
 # layouts in FLOW_BUILD. Inside the rebuild of release 1.0 (BASE_BUILD set)
-# the finish stages start from the flow's own ECO stage, as in that release.
+# the finish stages start from the flow's own ECO stage, as in that release,
+# and every stage runs on the thread count of that release.
 BASE_DIR := build/base
 BASE_FLOW := $(BASE_DIR)/flow
 BASE_PATCH := flow/release/rtl-1.1.patch
 BASE_BUILD ?=
 FINISH_FROM := $(if $(BASE_BUILD),8_eco,9_func_eco)
-BASE_MAKE := $(MAKE) --no-print-directory BASE_BUILD=1 RTL_DIR=$(BASE_DIR)/rtl SYNTH_DIR=$(BASE_DIR)/synth FLOW_BUILD=$(BASE_FLOW)
+BASE_MAKE := $(MAKE) --no-print-directory BASE_BUILD=1 RTL_DIR=$(BASE_DIR)/rtl SYNTH_DIR=$(BASE_DIR)/synth FLOW_BUILD=$(BASE_FLOW) \
+  FLOW_THREADS=4 LATE_THREADS=8 TOP_LATE_THREADS=4
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 
 .PHONY: base-rtl base-slice base-top check-base check-base-test check-top-kept
