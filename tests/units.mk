@@ -3,7 +3,8 @@
 UNITS_OUT := build/units
 REVIEW_OUT := build/review
 UNIT_BENCHES := $(basename $(notdir $(sort $(wildcard tests/unit/*_tb.sv))))
-REVIEW_TESTS = $(shell sed -n 's/^ *"\(review_[a-z0-9_]*\)": review_[a-z0-9_]*();.*/\1/p' tb/pmon_tb.sv)
+# alarm_disable also runs here, as the control of its planted faults in check-review-test
+REVIEW_TESTS = $(shell sed -n 's/^ *"\(review_[a-z0-9_]*\)": review_[a-z0-9_]*();.*/\1/p' tb/pmon_tb.sv) alarm_disable
 UNITS_SOURCES = $(TOP_FILES) $(sort $(wildcard macros/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv
 REVIEW_RUN = tests/review/run_bench.sh
 
@@ -29,7 +30,7 @@ check-units: check-units-tools
 	echo "check-units: $$passed passed, $$failed failed"; \
 	test $$passed -gt 0 && test $$failed -eq 0
 
-# The review tests of the top bench and the worst-case deskew runs
+# The review tests of the top bench, alarm_disable and the worst-case deskew runs
 check-review: check-units-tools
 	@test -n "$(REVIEW_TESTS)" || { echo "check-review: no review test in tb/pmon_tb.sv"; exit 1; }
 	@passed=0; failed=0; \
@@ -46,7 +47,9 @@ check-review: check-units-tools
 	test $$failed -eq 0
 
 # Each review check must fail on a planted fault, on the line that names it. The deskew holds
-# 16 entries a lane in a copy of the RTL, since its depth is a local parameter.
+# 16 entries a lane in a copy of the RTL, since its depth is a local parameter. The bench's
+# alarm_disable run must fail on a slice whose alarm flop ignores ENABLE (release 1.0) and on one
+# that masks a cycle late, in its cycle-by-cycle comparison of the alarm pins.
 check-review-test: check-units-tools
 	@mkdir -p $(REVIEW_OUT)/cases
 	@tests/review/bad_rtl.sh depth16 $(REVIEW_OUT)/cases/rtl_depth16 > $(REVIEW_OUT)/cases/depth16.diff
@@ -56,7 +59,9 @@ check-review-test: check-units-tools
 	  $(REVIEW_RUN) --expect-failure "100G worst 180 ns: lost alignment .* buffer full on lane 19$$" deskew_depth16 $(REVIEW_OUT)/cases/deskew16.log
 	@grep -h "behind lane" $(REVIEW_OUT)/cases/deskew16.log
 	@for fault in "keep_answer:review_abandoned_read:MISMATCH: OCTETS_ALL read after an abandoned FRAMES_ALL read" \
-	  "phase_reset:review_first_fabric_cycle:MISMATCH: mode 0: ALARM_MASK after a first-cycle write"; do \
+	  "phase_reset:review_first_fabric_cycle:MISMATCH: mode 0: ALARM_MASK after a first-cycle write" \
+	  "no_mask:alarm_disable:MISMATCH: alarm pins of slice [0-9] in cycle [0-9]+: 011, expected 000 \(ENABLE 0 in cycle [0-9]+, pin at W\+5 " \
+	  "late_mask:alarm_disable:MISMATCH: alarm pins of slice [0-9] in cycle [0-9]+: 011, expected 000 \(ENABLE 0 in cycle [0-9]+, pin at W\+4 "; do \
 	  case=$${fault%%:*}; rest=$${fault#*:}; test=$${rest%%:*}; line=$${rest#*:}; \
 	  tests/review/bad_rtl.sh $$case $(REVIEW_OUT)/cases/rtl_$$case > $(REVIEW_OUT)/cases/$$case.diff || exit 1; \
 	  head -1 $(REVIEW_OUT)/cases/$$case.diff; \
