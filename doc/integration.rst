@@ -369,6 +369,89 @@ bus plan      in ``plan``                               The Escanaba-PMON bus pl
 Every timing figure through a memory is an estimate, because the memories
 have only a typical timing model.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 makes one functional change: a client that software takes out of
+service (``CTRL.ENABLE`` = 0) reads clear. Its slice's three alarm bits read 0
+at ``alarm_<dir><n>`` and in ``ALARMS``, and set no ``ALARM_STICKY`` bit,
+for as long as it stays disabled. In reset the alarms still read 1. The
+Escanaba-PMON interface, section Alarms, gives the cycle behaviour, and these
+points matter to the chip:
+
+- The mask acts from the second cycle after the slice executes the write,
+  with no added stage, so the alarm latency is unchanged. A condition that
+  rises in the write's own cycle reaches the pin as a one-cycle pulse, which
+  the fabric's synchronizer may or may not take; a sticky bit set so clears
+  with the next write of one.
+- When a client is enabled again its lanes lock and align from scratch, so
+  loss of block lock and loss of alignment read 1 until then: up to 0.42 ms
+  at 100G and 0.21 ms at 40G with the default marker spacing. Mask the
+  client in ``ALARM_MASK`` for that time if the alarm summary must stay
+  clear.
+- A core reset enables every client again (section Resets).
+- The AHB write to ``CTRL`` completes after the masked value has reached the
+  pins, so a read of ``ALARMS`` or a clear of ``ALARM_STICKY`` issued as the
+  next transfer sees it. The testbench measured 5 to 11 core cycles of
+  margin for this across the phases of the two clocks.
+
+The change was made as an ECO on the routed release 1.0 slice (record
+runs/eco-1.rst): three AO21 gates in sites that fillers held beside the
+alarm flops, two gates that drove nothing removed, and 16 nets routed
+again. No cell of release 1.0 moved, and pins, outline, placement and clock
+tree are unchanged. The routed top is release 1.0's, unchanged, and needed
+no timing ECO on the new slice views.
+
+============= ================================================ =========
+View          Release 1.1 against release 1.0                  Changed
+============= ================================================ =========
+slice layout  ``pmon_slice.gds``: the three gates, their wires  yes
+slice netlist ``pmon_slice.v``                                  yes
+slice timing  ``pmon_slice_SS.lib``, ``_TT``, ``_FF``           yes
+slice SPEF    ``pmon_slice_SS.spef``, ``_TT``, ``_FF``          yes
+slice SDC     ``pmon_slice.sdc``: the register that each budget yes
+              is tied to is another one at the same mean
+              arrival
+slice LEF     ``pmon_slice.lef``                                no
+top layout    ``pmon_top.gds``: the new slice merged in         yes
+top timing    ``pmon_top_SS.lib``, ``_TT``, ``_FF``: the paths  yes
+              through the slices
+top SPEF      ``pmon_top_SS.spef``, ``_TT``, ``_FF``: the date  yes
+              line only
+top LEF, netlist, SDC                                           no
+slice budgets ``pmon_slice_budgets.sdc``, bus plan              no
+============= ================================================ =========
+
+``SUMS`` in the hand-off folder gives the checksum of each file. Compare it
+with the one of release 1.0 to see which views to take again.
+
+Spare cells for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 carries no spare cells, so this change needed new cells on the
+base layers and a new mask set. The next full layout of the slice should
+carry spare cells, so that a change of this size can be made in metal alone.
+A change like this one needs two or three gates within a few microns of the
+flops that it touches: the three gates of release 1.1 stand within 1 um of
+the alarm flops, which sit toward their pins on the slice's east edge. The
+flops that a change is most likely to touch are those of the register node
+and of the outputs, which the floorplan keeps beside their pins, so spares
+should cover the whole slice with more of them along the pin edges:
+
+- a group of spares every 40 um in each direction, about 16 groups on the
+  slice's 144.72 x 163.62 um, plus 8 more spread along the pin edges;
+- in each group: two NAND2, two NOR2, two AO21, one OA21, one AO22, two
+  INVx2, one BUFx2, one XOR2 and one scan flop (SDFHx1), in RVT;
+- their inputs tied through tie cells, the flop's clock on the nearest leaf
+  of the tree and its scan pins left on the chain, and the gates marked
+  dont_touch (not the flop, which the tree builder must be free to reach).
+
+That is about 300 cells, 0.5% of the slice's cells and about 1.5% of its
+free area, which keeps the utilization within the plan. The top needs no
+spares for changes inside a slice, and its own logic (tap stations, tick,
+AHB slave) is the least likely to change. A group of ten spares at each
+end of the south-edge register rows is enough there.
+
 What was checked
 ----------------
 
