@@ -455,8 +455,9 @@ if {$stitched == 0} {
           lappend broken $in_port
           break
         }
-      } elseif {[llength $flops] == 0 && [llength $ports] == 1 && [string match scan_out* [lindex $ports 0]]} {
-        set chain_end([lindex $ports 0]) $last
+      } elseif {[llength $flops] == 0 && [llength [lsearch -all -inline $ports scan_out*]] == 1} {
+        # the last flop may also drive a functional output
+        set chain_end([lsearch -inline $ports scan_out*]) $last
         break
       } else {
         lappend broken $in_port
