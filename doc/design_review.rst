@@ -286,10 +286,9 @@ carries, and the run that covers it.
        2.5 ns fabric synchronizer catches on about one phase in three.
      - minor
      - The mask takes the enable register as it is, so it acts from W+2
-       with no added stage; one more core cycle would let an
-       ``ALARM_STICKY`` clear issued right after the write be lost on a
-       row 4 slice. The specification states the pulse and that the fabric
-       registers may or may not take it.
+       with no added stage and the alarm latency stays as it was. The
+       specification states the pulse and that the fabric registers may or
+       may not take it.
      - bench run ``test=alarm_disable`` (a condition rising in W, both
        outcomes accepted)
    * - C1.2
@@ -341,9 +340,12 @@ carries, and the run that covers it.
        latencies, and a two-stage synchronizer could still hand a stale
        value to an ``ALARMS`` read issued as the next transfer.
      - serious
-     - The claim was measured on the RTL at several phases of the two
-       clocks, for the row 4 and row 1 slices (see the bench run), before
-       it was kept in the specification.
+     - The claim was measured on the RTL before it was kept: over 25
+       writes whose following transfer met the pins at 25 points of the
+       core cycle, the pins had changed 5 to 8 core cycles before that
+       transfer sampled them on row 4 slices, 7 on row 3 and 8 to 11 on
+       row 1. In row 4 the pins change on the edge where the acknowledge
+       rises, and the margin comes from the fabric side's answer stage.
      - bench run ``test=alarm_disable`` (``ALARMS`` read and
        ``ALARM_STICKY`` clear as the next transfers)
    * - R11.2

@@ -423,7 +423,9 @@ slice budgets ``pmon_slice_budgets.sdc``, bus plan              no
 ============= ================================================ =========
 
 ``SUMS`` in the hand-off folder gives the checksum of each file. Compare it
-with the one of release 1.0 to see which views to take again.
+with the one of release 1.0 to see which views to take again. The GDS and
+SPEF files carry the date they were written, so their checksums differ
+between any two builds; the table says what changed in their content.
 
 Spare cells for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -165,11 +165,29 @@ and then on the top, and then the project's own checks on the routed
 layouts. From a clean checkout the layout of both levels takes about
 10 minutes and the own checks about 10; the two whole sign-off runs take
 about 50 minutes for the slice and about 110 minutes for the top on 15 cores.
-`SIGNOFF_LEVELS=pmon_top` runs one level, and `SIGNOFF_FLAGS=--record`
-writes the figures to `runs/signoff.csv`. A release run is
-`signoff run signoff/LEVEL.toml --release` on a checkout whose
-`runs/signoff.csv` holds that layout's figures; sign-off refuses `--record`
-and `--release` together.
+`SIGNOFF_LEVELS=pmon_top` runs one level.
+
+Release 1.1 and later are ECOs on the routed layouts of release 1.0. The
+build takes the RTL changes back from a copy of the sources
+(`flow/release/rtl-1.1.patch`), lays out release 1.0 again in `build/base`,
+checks it against the release's digests (`make check-base`) and then applies
+the ECO stages. Nothing outside the checkout is needed.
+
+A release is made in this order, because the top takes each slice's power
+from the slice's own whole run and its `levels` check needs that run to have
+passed, and because sign-off refuses `--record` and `--release` together:
+
+1. `make record` runs the slice's whole sign-off with `--record` into
+   `build/signoff/pmon_slice`, then the top's record runs (every check that
+   gives a recorded figure, DRC aside), and writes both levels' figures to
+   `runs/signoff.csv`.
+2. Commit `runs/signoff.csv`. That commit is the release.
+3. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` builds
+   everything, runs the slice's release run and then the top's, and the own
+   checks. Its logs and reports are the release record.
+
+Keep the slice's configuration name (`pmon_slice`), which the top's `levels`
+check looks for.
 
 Other targets (`make help` lists them all):
 
