@@ -332,7 +332,10 @@ carries, and the run that covers it.
        into the folder that the top reads before the top's record runs;
        the figures are committed and ``make signoff`` with ``--release``
        runs on a clean checkout of that commit, the slice first.
-     - the release procedure in the README; ``make record``
+     - the release procedure in the README and ``make record``; not run
+       yet, since release 1.1 waits on two open sign-off checks (README,
+       section Releases). The top now takes each slice at its own run's
+       power from ``power.macro_mw`` as well.
    * - R11.1
      - The row 4 slice answers a ``CTRL`` write in W+3 while the masked
        alarm reaches the pin only in W+4 or W+5, so the stated order of

@@ -52,3 +52,5 @@ release-1.0-slice,2026-12-21,579857e,pmon_slice,release run (SIGNOFF PASS),10.0,
 release-1.0-top,2026-12-21,3b2aa0d,pmon_top,release run (SIGNOFF PASS),83.8,0.0,6.3,0,0,2572,83.6
 eco-1,2026-12-21,307a738,pmon_slice,functional ECO on the routed release 1.0 slice (--only),10.0,0.0,5.0,0,0,8844,45.2
 mutants-1,2026-12-21,f0ad165,pmon_slice,mutant survivors (--only mutants),not run,not run,not run,not run,not run,not run,not run
+signoff-1.1-slice,2026-12-21,f0ad165,pmon_slice,whole sign-off of the release 1.1 candidate (SIGNOFF OPEN: equiv),10.0,0.0,5.0,0,0,8844,45.2
+signoff-1.1-top,2026-12-21,f0ad165,pmon_top,whole sign-off of the release 1.1 candidate (SIGNOFF OPEN: frozen and levels),83.8,0.0,6.3,0,0,2572,83.6

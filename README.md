@@ -13,68 +13,92 @@ fabric clock.
 
 ![Assembled block](doc/images/pmon_assembled.png)
 
-The picture is the assembled GDS of release 1.0, M1 to M7, with the eight
+The picture is the assembled GDS of the release 1.1 candidate (runs/signoff-1.1.rst,
+commit f0ad165), M1 to M7, with the eight
 slices drawn in full (RX in the west column, TX mirrored in the east, clients
 0 to 3 from south to north) and the tap stations along the south edge.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3b2aa0d. Both levels are signed off: `make signoff`
+Release 1.0 is commit 3b2aa0d, signed off on both levels: `make signoff`
 built them from a clean checkout, and `signoff run --release` said SIGNOFF
-PASS on the slice (29 checks) and on the top (30 checks), with
-nothing open in `signoff/pending`. Flat timing across both levels closes in
-both modes at SS and FF, and every own check passes on the routed layouts.
-The record is runs/release-1.0.rst, and the integration notes
-(doc/integration.rst) hand the block over to chip integration.
+PASS on the slice (29 checks) and on the top (30 checks). Its record is
+runs/release-1.0.rst, and it still builds from its commit.
 
-What stays open is listed below: the top's hold buffers over their aim, the
-mutant survivors without a better test, the bench's run time, and the
-estimates that rest on the memories' typical-only model.
+Release 1.1 makes one change that chip integration asked for: a client that
+software takes out of service (`CTRL.ENABLE` = 0) reads clear, so its three
+alarm bits read 0 at `alarm_<dir><n>` and in `ALARMS` and set no
+`ALARM_STICKY` bit (interface specification, section Alarms). It is made as
+an ECO on the routed release 1.0 layouts (runs/eco-1.rst): three AO21 gates
+beside the slice's alarm flops, two gates that drove nothing removed, 16
+nets routed again, no cell moved, and the top kept byte for byte. The
+integration notes (section Changes in release 1.1) say which hand-off views
+changed.
+
+Release 1.1 is not signed off. The whole sign-off of its candidate
+(runs/signoff-1.1.rst) passes every check of both levels but two, which sign-off
+cannot decide and which stand in `signoff/pending` as tool limits, each with
+an own check in its place:
+
+- the slice's `equiv` leaves 26 CRC-32 registers undecided between the ECO'd
+  netlist (release 1.0's synthesis) and the synthesis of the new RTL, which
+  rebuilt those parity trees; `make check-equiv-final` proves the final
+  netlist equal to the RTL;
+- the top's `frozen` stops because its start, the routed release 1.0 top,
+  is the final layout itself; `make check-top-kept` checks the final DEF
+  against the release's digest.
+
+With those rows open, both levels say SIGNOFF OPEN, and `--release` refuses
+them, so no release 1.1 record has been made. The release procedure below
+makes it once sign-off decides both.
 
 ## Targets and results
 
-Figures come from the runs of release 1.0 (records in `runs/`, commits in
-`runs/runs.csv`), on the layouts that `make signoff` built from a clean
-checkout. The top alone is timed with the slices' Liberty views, which leave
-out the paths inside a slice; flat timing (run flat-13) reads both levels
-whole. The memories have a typical-only model, so every timing figure that
+Figures come from the whole sign-off of the release 1.1 candidate
+(runs/signoff-1.1.rst, commit f0ad165), which one `make signoff` built and
+ran from a clean checkout: "candidate, slice" and "candidate, top" are its
+two sign-off runs, and "flat" its flat timing. Where a figure is unchanged
+from release 1.0, so is its row (runs/release-1.0.rst). The top alone is
+timed with the slices' Liberty views, which leave out the paths inside a
+slice; flat timing reads both levels whole. The memories have a typical-only model, so every timing figure that
 touches them is an estimate. The top's power and IR drop count each slice
 with the power of its own run, so they are estimates as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | release, slice |
-| hold at FF, slice | no violation | +5.0 ps | release, slice |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +83.8 ps | release, top |
-| hold at FF, top | no violation | +6.3 ps | release, top |
-| scan shift | 100 MHz | passes in both release runs; flat hold +6.1 ps at FF | release, flat-13 |
-| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.1 ps at FF in both modes; edges of a row 4 slice +173.8 ps setup, +10.1 ps hold | flat-13 |
-| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 215.0 ps, slice 124.9 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat-13 |
-| slice clock offset | within 5% of the period (44 ps) | at most 29.7 ps at SS (row 3) and 37.6 ps at FF (row 4) | flat-13 |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | candidate, slice |
+| hold at FF, slice | no violation | +5.0 ps | candidate, slice |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +83.8 ps | candidate, top |
+| hold at FF, top | no violation | +6.3 ps | candidate, top |
+| scan shift | 100 MHz | passes in both runs; flat hold +6.1 ps at FF | candidate, both; flat |
+| flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.1 ps at FF in both modes; edges of a row 4 slice +173.7 ps setup, +10.1 ps hold | flat |
+| tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 215.0 ps, slice 124.9 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat |
+| slice clock offset | within 5% of the period (44 ps) | at most 29.7 ps at SS (row 3) and 37.6 ps at FF (row 4) | flat |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | release, top |
-| slice utilization | 46% | 45.2% | release, slice |
-| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | release, both |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | candidate, top |
+| slice utilization | 46% | 45.2% | candidate, slice |
+| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | candidate, both |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | release, both |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | candidate, both |
 | SLVT cells | at most 35% | 6.7% slice, 6.0% top | floorplan checks |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.28 mV) and 0.63% on VSS (4.44 mV); slice plus top at the worst slice 2.51% on VDD and 2.24% on VSS | release, both; ir-1 |
-| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 664.9 mW with each slice at its own run's figure | release, both |
-| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | release, both |
-| mutants caught | 85% (70% in control) | slice 27 of 30 (16 of 20); top 26 of 30 (19 of 20) | release, both |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.28 mV) and 0.63% on VSS (4.44 mV); slice plus top at the worst slice 2.51% on VDD and 2.24% on VSS | candidate, both |
+| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 664.9 mW with each slice at its own run's figure | candidate, both |
+| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | candidate, both |
+| mutants caught | 85% (70% in control) | slice 28 of 30 (19 of 20); top 26 of 30 (19 of 20) | candidate, both |
 | slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,171 a slice and 9,408 top, synthesized | release, both |
-| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,226 top, over the aim | hold-report of the release build |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,697 a slice (49,171 in the routed layout, release 1.0's synthesis) and 9,408 top, synthesized | candidate, both |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,226 top, over the aim | hold-report of the candidate build |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| netlists equal to the RTL | proved | proved on both levels (sign-off equiv) and for the placed slice in `make ci` | release, both |
+| netlists equal to the RTL | proved | top proved by sign-off's equiv; slice proved by `make check-equiv-final`, since sign-off's equiv leaves 26 registers undecided (section Releases); placed slice in `make ci` | candidate, both |
 
-"release, slice" and "release, top" are the two `signoff run --release` runs
-of runs/release-1.0.rst. The slice is about twice the planned size, so the
+"candidate, slice" and "candidate, top" are the two sign-off runs of
+runs/signoff-1.1.rst; neither is a release run. The slice is about twice the planned size, so the
 die is 301.32 x 764.10 um rather than 240 x 610 um (plan, section
 Floorplan). The pictures below are the routed slice and the routed top of
-the release build, made by `make images`.
+the candidate build of runs/signoff-1.1.rst (commit f0ad165), made by
+`make images`.
 
 ![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
@@ -112,28 +136,22 @@ the release build, made by `make images`.
   power-up; the specification asks the bus to drive `ahb_hready` high
   during reset, and the four-state check (`make check-xprop`) shows no
   control output of the slave unknown after reset when it does.
-- The mutant survivors of the slice's draw are the restart flush in block
-  lock and alignment, bit 4 of one counter's pending update, the deskew
-  commit, a deskew commit position bit and the bank arbiter's group pick in
-  control logic, and the interval number's bit 14 (16,384 intervals away,
-  beyond any simulation's reach). The top's are a pending update's wait
-  flag, a BER window count, the interval number's bit 15 (65,536 ticks
-  away), a memory write clock inverted, which a simulation without delays
-  cannot see, and a counter's active flag under an inverted frame-parser
-  reset. After the release, the bench's error_burst run holds two PCS lanes
-  six blocks back, and the two deskew commit survivors then fail it, planted
-  by hand and in sign-off's own mutant check: in CI on commit 1d2f2d6 the
-  slice's draw caught 27 of 30 and 18 of 20 in control. The block lock and
-  alignment flush, the pending update bit and the arbiter's group pick still
-  have no test that sees them (a check on the arbiter was tried and did not
-  fail on its mutant).
-- At the release the bench's ten runs took 44 s of simulation against the
-  40 s of the design description; sign-off notes it and passes. After the
-  release the testbench makes its clocks from edge processes and the model
-  scrambles a word at once, with the same stimulus and checks: 37.9 s in a
-  bench check on a loaded machine, but 44.5 s for the slice's and 38.9 s for
-  the top's under the full load of CI, so the 40 s is met only on a lightly
-  loaded machine.
+- The slice's mutant draw catches 28 of 30 and 19 of 20 in control
+  (runs/mutants-1.rst). Of its survivors, the alignment's restart flush is
+  equivalent at every port (argument there, with the deskew lemmas proved),
+  bit 4 of counter 15's pending update needs 16 frames between two grants of
+  that counter, which no run builds, and interval bit 14 lies 16,384
+  intervals away. The top's draw leaves a pending update's wait flag, a BER
+  window count, the interval number's bit 15 (65,536 ticks away), a memory
+  write clock inverted, which a simulation without delays cannot see, and a
+  counter's active flag under an inverted frame-parser reset. Mutant 27 of
+  the slice's draw (a slot 0 spacing record) is caught only through the
+  timing of a spacing fault in the workload run.
+- The bench's eleven runs took 25.3 s of simulation in the slice's whole
+  run of the release 1.1 candidate, against the 40 s of the design
+  description. At release 1.0 ten runs took 44 s, and under the full load of
+  CI the figure has read up to 44.5 s, so the 40 s holds on a machine that
+  is not fully loaded.
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives. The review runs use fixed reset phases and
   delays (design review, C1 to C4), not random ones.
