@@ -13,10 +13,10 @@ fabric clock.
 
 ![Assembled block](doc/images/pmon_assembled.png)
 
-The picture is the assembled GDS of the release 1.1 candidate (runs/signoff-1.1.rst,
-commit f0ad165), M1 to M7, with the eight
-slices drawn in full (RX in the west column, TX mirrored in the east, clients
-0 to 3 from south to north) and the tap stations along the south edge.
+The picture is the assembled GDS of the release 1.1 candidate
+(runs/signoff-1.1.rst, commit f0ad165), M1 to M7, with the eight slices drawn
+in full (RX in the west column, TX mirrored in the east, clients 0 to 3 from
+south to north) and the tap stations along the south edge.
 
 ## Releases
 
@@ -36,9 +36,10 @@ integration notes (section Changes in release 1.1) say which hand-off views
 changed.
 
 Release 1.1 is not signed off. The whole sign-off of its candidate
-(runs/signoff-1.1.rst) passes every check of both levels but two, which sign-off
-cannot decide and which stand in `signoff/pending` as tool limits, each with
-an own check in its place:
+(runs/signoff-1.1.rst) passes every check of both levels but two, which
+sign-off cannot decide and which stand in `signoff/pending` as tool limits,
+each with an own check in its place, and the top's `levels`, which waits on
+the slice's run:
 
 - the slice's `equiv` leaves 26 CRC-32 registers undecided between the ECO'd
   netlist (release 1.0's synthesis) and the synthesis of the new RTL, which
