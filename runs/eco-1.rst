@@ -140,9 +140,13 @@ slice static drop                1.61% (11.3 mV)    1.61% (11.3 mV)
 slice power (mW)                 81.34              81.34
 slice DRC, router violations     0, 0               0, 0
 top setup, hold (own flow, ps)   +83.6, +6.1        +83.6, +6.1
+top setup, hold (sign-off, ps)   +83.8, +6.3        +83.8, +6.3 (1)
+top static drop, VDD / VSS       0.90% / 0.63%      0.90% / 0.63% (1)
 top power (mW)                   664.94             664.94
 flat setup at SS, hold at FF     +29.5, +6.1        +29.5, +6.1
 ================================ ================== ==================
+
+(1) from the whole sign-off of the candidate, runs/signoff-1.1.rst.
 
 Slack and drop do not move by a tenth of a picosecond or a tenth of a
 millivolt: the three gates sit beside their flops, on paths with slack to
