@@ -810,12 +810,14 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
      - ``ALARMS``
      - RO
      - bit 3s+k is alarm k of slice s, synchronized to ``clk_fab``; 0 for a
-       slice with ``CTRL.ENABLE`` = 0 (section Alarms)
+       slice with ``CTRL.ENABLE`` = 0 once the write that cleared it has
+       completed (section Alarms)
    * - 0x000C
      - ``ALARM_STICKY``
      - RW1C
      - bit 3s+k is set while alarm k of slice s is high; cleared by writing one
-       when the alarm is low
+       when the alarm is low. An alarm that is high for less than one
+       ``clk_fab`` cycle may or may not set it
    * - 0x0010
      - ``ALARM_MASK``
      - RW, reset 0
