@@ -96,14 +96,60 @@ the lemmas, is what stands; the proof files are not kept in the repository.
 Survivor 8, bit 4 of a pending update
 -------------------------------------
 
-Bit 4 of the half 0 pending register of counter 15 (``BIN_65_127``) stuck at
-0 shows only if that register collects 16 frames of 65 to 127 octets between
-two grants. Such frames take at least 10 blocks each, so 16 of them span at
-least 75 cycles, and the bank's round robin over 16 words a group and up to
-five busy groups would have to stay full for that long. Instrumented on the
-real RTL over all ten runs, this register never held more than 2. No traffic
-that reaches 16 was built, and no proof that it cannot was made, so it stays
-a survivor without a test.
+The mutant holds bit 4 of counter 15's pending register (``BIN_65_127``, a
+one-bit addend) at 0, so it shows only if that register collects 16 frames of
+65 to 127 octets between two grants. Counter 15 is word 7 (half 0) or word 71
+(half 1) of bank 1; word 7 lies in arbiter group 0, word 71 in group 4. What
+follows is a bound on the wait, written from the RTL, not a proof that 16
+cannot be reached. The steps name word 7; word 71 is the same with the
+halves exchanged.
+
+#. Frames. The frame parser counts octets only in data and terminate blocks
+   after the start block, at most 8 a block, so a frame of 65 octets or more
+   takes its start block and at least 9 more. The stream carries two blocks a
+   cycle, so two ends of such frames are at least 5 cycles apart, and 16 of
+   them span at least 75 cycles: the word must wait 75 cycles or more for its
+   grant.
+#. Groups. The group pointer is a round robin, so between two grants of
+   group 0 every other group is granted at most once. Counters 92 to 127 are
+   reserved and never request, which leaves groups 3 and 7 of bank 1 empty;
+   group 0 is therefore granted at least once in every six grants. A grant
+   issues in every cycle in which the readout does not claim the bank.
+#. Words. Within the group the local pointer is a round robin too, so while
+   word 7 requests, each of the other 15 words is granted at most once before
+   it. With n of them granted during the wait and c readout claims of the
+   bank in it, the wait is at most 6 (n + 1) + c cycles.
+#. Hence 16 needs 6 (n + 1) + c of 75 or more: n of 12 with no register
+   reads, and still 11 at one read in ten cycles, the rate that the event
+   router's sizing takes for the register chain. Besides, all five other
+   groups would have to request at every turn of group 0; three of them are
+   the other half, which gets no new events after a swap and only drains what
+   it held.
+#. Which words can wait. Of group 0's other words, six can be fed without
+   blocks of their own: frames OK, octets OK, unicast and broadcast from the
+   16 frames (alternating unicast and broadcast), and FEC codewords and FEC
+   corrected symbols from the tap's FEC reports. The other nine each need
+   blocks of their own: an errored block; a fragment (under 64 octets); a
+   jabber, which can be one of the 16 frames with ``MAX_LEN`` between 65 and
+   126 octets but is then longer than the shortest; a frame of 256 octets or
+   more (33 blocks or more) for each of bins 3, 5, 7 and 9; a block with a
+   bad sync header for a high BER event; or a lane's loss of lock, which
+   takes many such blocks on one lane. The 15 frames after the first fill
+   150 blocks, all that 75 cycles carry, so a wait of W cycles leaves
+   2 (W - 75) blocks for them. Words 8 to 13 of the group, which come first
+   after word 7, may carry events from before the wait.
+
+So 16 needs at least five words fed from outside the 16 frames, within a few
+blocks of spare stream time or from the sweep before, while five other groups
+stay busy. No such stimulus was built, and the steps above do not show that
+none exists, so the mutant stays a survivor without a test.
+
+Measured on a scratch copy of the RTL with a monitor in the event router
+(not committed), over all eleven bench runs with the simulator at
+``--x-initial 0`` and seed 1, on all eight slices: word 7 waited at most 4
+cycles (``lock_loss``, 3 other grants of group 0 in that wait) and word 71 at
+most 14 (``back_to_back``); the longest wait of any word was 34 cycles (bank 1
+word 88, ``back_to_back``); counter 15's pending register held at most 2.
 
 Survivor 107, interval bit 14
 -----------------------------

@@ -141,8 +141,9 @@ the candidate build of runs/signoff-1.1.rst (commit f0ad165), made by
   (runs/mutants-1.rst). Of its survivors, the alignment's restart flush is
   equivalent at every port (argument there, with the deskew lemmas proved),
   bit 4 of counter 15's pending update needs 16 frames between two grants of
-  that counter, which no run builds, and interval bit 14 lies 16,384
-  intervals away. The top's draw leaves a pending update's wait flag, a BER
+  that counter, a wait of 75 cycles or more against at most 14 in the bench's
+  runs, which no run builds and no proof rules out, and interval bit 14 lies
+  16,384 intervals away. The top's draw leaves a pending update's wait flag, a BER
   window count, the interval number's bit 15 (65,536 ticks away), a memory
   write clock inverted, which a simulation without delays cannot see, and a
   counter's active flag under an inverted frame-parser reset. Mutant 27 of
