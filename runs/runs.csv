@@ -54,3 +54,5 @@ eco-1,2026-12-21,307a738,pmon_slice,functional ECO on the routed release 1.0 sli
 mutants-1,2026-12-21,f0ad165,pmon_slice,mutant survivors (--only mutants),not run,not run,not run,not run,not run,not run,not run
 signoff-1.1-slice,2026-12-21,f0ad165,pmon_slice,whole sign-off of the release 1.1 candidate (SIGNOFF OPEN: equiv),10.0,0.0,5.0,0,0,8844,45.2
 signoff-1.1-top,2026-12-21,f0ad165,pmon_top,whole sign-off of the release 1.1 candidate (SIGNOFF OPEN: frozen and levels),83.8,0.0,6.3,0,0,2572,83.6
+toolrows-1.1-slice,2026-12-21,f0ad165,pmon_slice,equiv run again (--only; SIGNOFF PARTIAL: equiv open),not run,not run,not run,not run,not run,not run,not run
+toolrows-1.1-top,2026-12-21,f0ad165,pmon_top,frozen run again (--only; SIGNOFF PARTIAL: frozen open),not run,not run,not run,not run,not run,not run,not run

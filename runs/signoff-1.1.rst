@@ -121,6 +121,25 @@ gates more and two fewer. The recorded figures of release 1.0 passed the
 ``record`` check on both levels, so ``runs/signoff.csv`` was not written
 again. The whole ``make signoff`` took 112 minutes on 15 cores.
 
+Tool rows run again
+-------------------
+
+On 2026-12-21, on the build of this run (commit f0ad165; the later commits
+change only documents and records), each open tool row was run again with
+sign-off 1.6d, each with its own output folder::
+
+  signoff run signoff/pmon_slice.toml --only equiv --out <scratch>/equiv
+  OPEN  equiv        5 of 6 items passed, 286 s
+        error registers: 26 of 11995 registers' next states are undecided:
+        u_decode_path.u_frame_parser.u_crc32.data_part_q[0], ... and 21 more
+
+  signoff run signoff/pmon_top.toml --only frozen --out <scratch>/frozen
+  OPEN  frozen       0 of 1 items passed, 25 s
+        error run: frozen.start is the final layout itself
+
+Both gave what the whole run gave, on the same 26 registers, so both rows
+stay in ``signoff/pending`` and release 1.1 is still not made.
+
 Own checks
 ----------
 

@@ -50,8 +50,10 @@ the slice's run:
   against the release's digest.
 
 With those rows open, both levels say SIGNOFF OPEN, and `--release` refuses
-them, so no release 1.1 record has been made. The release procedure below
-makes it once sign-off decides both.
+them, so no release 1.1 record has been made. Both checks were run again on
+their own later (runs/signoff-1.1.rst, section Tool rows run again) and gave
+the same result. The release procedure below makes the release once
+sign-off decides both.
 
 ## Targets and results
 
