@@ -45,102 +45,131 @@ top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2
   picture-slice picture-top func-eco-slice func-eco-top FORCE
 FORCE:
 
-# Release 1.1
-# Release 1.1 is a functional ECO on the routed layouts of release 1.0. The
-# build takes the change back from a copy of the RTL, lays out release 1.0
-# from it in build/base exactly as that release was made, and then changes
-# the routed slice by the ECO stage below. The routed top is kept and timed
-# on the new slice views. Both finish stages start from the ECO stage, and
-# everything after them (GDS, views, sign-off) reads the release 1.1
-# layouts in FLOW_BUILD. Inside the rebuild of release 1.0 (BASE_BUILD set)
-# the finish stages start from the flow's own ECO stage, as in that release,
-# and every stage runs on the thread count of that release.
-BASE_DIR := build/base
-BASE_FLOW := $(BASE_DIR)/flow
-BASE_PATCH := flow/release/rtl-1.1.patch
-BASE_BUILD ?=
-FINISH_FROM := $(if $(BASE_BUILD),8_eco,9_func_eco)
-BASE_MAKE := $(MAKE) --no-print-directory BASE_BUILD=1 RTL_DIR=$(BASE_DIR)/rtl SYNTH_DIR=$(BASE_DIR)/synth FLOW_BUILD=$(BASE_FLOW) \
-  FLOW_THREADS=4 LATE_THREADS=8 TOP_LATE_THREADS=4
+# ECO releases
+# With ECO set (Makefile, section ECO releases), FLOW_BUILD is the ECO's own
+# folder, and the ECO stage below changes the routed release 1.0 slice in
+# RELEASE_FLOW: its patch comes from the synthesis of the ECO's sources
+# against the routed netlist. The routed top is kept and timed on the new
+# slice views. Both finish stages then start from the ECO stage, and all
+# after them (GDS, views, sign-off) reads the ECO's layouts. The release 1.0
+# layouts that the ECO starts from are made by a make without ECO, which
+# builds them from rtl/ on the release's own thread counts; without ECO the
+# finish stages start from the flow's own ECO stage, as in that release.
+FINISH_FROM := $(if $(ECO),9_func_eco,8_eco)
+RELEASE_MAKE := $(MAKE) --no-print-directory ECO=
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 
-.PHONY: base-rtl base-slice base-top check-base check-base-test check-top-kept
+.PHONY: release-slice release-top check-base check-base-test check-top-kept check-eco-layouts check-eco-layouts-test
 
-# Sources of release 1.0, written only where their content changes
-base-rtl:
-	@rm -rf $(BASE_DIR)/rtl.new
-	@mkdir -p $(BASE_DIR)
-	@cp -r rtl $(BASE_DIR)/rtl.new
-	@patch -R -p2 -s -d $(BASE_DIR)/rtl.new < $(BASE_PATCH) || { echo "base: $(BASE_PATCH) does not take back from rtl/"; exit 1; }
-	@rsync -rc --delete $(BASE_DIR)/rtl.new/ $(BASE_DIR)/rtl/
-	@rm -rf $(BASE_DIR)/rtl.new
-	@echo "base: release 1.0 sources in $(BASE_DIR)/rtl"
+ifneq ($(ECO),)
+# the routed release 1.0 layouts, and the top's synthesis, which the ECO keeps
+release-slice:
+	$(RELEASE_MAKE) synth-slice
+	$(RELEASE_MAKE) finish-slice views-slice
 
-# Routed layouts of release 1.0
-base-slice: base-rtl
-	$(BASE_MAKE) synth-slice
-	$(BASE_MAKE) finish-slice views-slice
+release-top: release-slice
+	$(RELEASE_MAKE) synth-top
+	$(RELEASE_MAKE) finish-top
 
-base-top: base-slice
-	$(BASE_MAKE) synth-top
-	$(BASE_MAKE) finish-top
-
-ifeq ($(BASE_BUILD),)
-$(BASE_FLOW)/pmon_slice/final.def $(BASE_FLOW)/pmon_slice/final.v: base-slice
-$(BASE_FLOW)/pmon_top/final.def: base-top
-$(BASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib: base-rtl FORCE
-	$(BASE_MAKE) synth-slice
-	$(BASE_MAKE) $@
+$(RELEASE_FLOW)/pmon_slice/final.def $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_slice/final.v: release-slice
+$(RELEASE_FLOW)/pmon_top/final.def $(RELEASE_FLOW)/pmon_top/final.odb $(RELEASE_SYNTH)/pmon_top/synth.v: release-top
+$(RELEASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib: FORCE
+	$(RELEASE_MAKE) $@
 endif
 
-# The rebuilt layouts must be those of release 1.0
-# Two rebuilds, one from the release's own commit and one from the sources
-# taken back here, gave these DEF digests. BASE_CHECK_DIR lets the test
-# below give the check a changed layout.
+# The release 1.0 layouts, built from the head, must be those of that release
+# Two rebuilds, one from the release's own commit and one from later sources,
+# gave these DEF digests. BASE_CHECK_DIR lets another build be checked, such
+# as an ECO's kept top or the test's changed layout below.
 BASE_DIGESTS := flow/release/release-1.0.md5
-BASE_CHECK_DIR ?= $(BASE_FLOW)
+BASE_CHECK_DIR ?=
 BASE_CHECK_LEVELS ?= pmon_slice pmon_top
 
-check-base: $(if $(filter $(BASE_FLOW),$(BASE_CHECK_DIR)),base-top)
+check-base: $(if $(BASE_CHECK_DIR),,$(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_top/final.odb)
 	@status=0; while read digest name; do \
 	  case "$$digest" in \#*|"") continue;; esac; \
 	  case " $(BASE_CHECK_LEVELS) " in *" $${name%%/*} "*) ;; *) continue;; esac; \
-	  actual=$$(md5sum < $(BASE_CHECK_DIR)/$$name | cut -d' ' -f1); \
+	  actual=$$(md5sum < $(or $(BASE_CHECK_DIR),$(RELEASE_FLOW))/$$name | cut -d' ' -f1); \
 	  if [ "$$actual" = "$$digest" ]; then echo "check-base: PASS $$name is the release 1.0 layout"; \
 	  else echo "check-base: FAIL $$name has digest $$actual, release 1.0 has $$digest"; status=1; fi; \
 	done < $(BASE_DIGESTS); exit $$status
 
-# The routed top of release 1.1 must be that of release 1.0
-# Sign-off's frozen check refuses a start that equals the final layout, so
-# this check stands in for it at the top (signoff/pending).
+# The routed top of an ECO must be that of release 1.0. The top's layout does
+# not change, so this check takes the place that a [frozen] table has at the
+# slice.
 check-top-kept: $(TOP_OUT)/final.odb
+	@test -n "$(ECO)" || { echo "check-top-kept: no ECO is named"; exit 1; }
 	@$(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD) BASE_CHECK_LEVELS=pmon_top
 
 # The check must fail on a slice layout with one cell moved
-check-base-test: base-top
+check-base-test: $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_top/final.odb
 	@rm -rf $(FLOW_BUILD)/check_base_bad && mkdir -p $(FLOW_BUILD)/check_base_bad/pmon_slice $(FLOW_BUILD)/check_base_bad/pmon_top
-	@cp $(BASE_FLOW)/pmon_top/final.def $(FLOW_BUILD)/check_base_bad/pmon_top/
+	@cp $(RELEASE_FLOW)/pmon_top/final.def $(FLOW_BUILD)/check_base_bad/pmon_top/
 	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
-	  $(BASE_FLOW)/pmon_slice/final.def > $(FLOW_BUILD)/check_base_bad/pmon_slice/final.def
+	  $(RELEASE_FLOW)/pmon_slice/final.def > $(FLOW_BUILD)/check_base_bad/pmon_slice/final.def
 	@if $(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD)/check_base_bad; then \
 	  echo "check-base-test: the check passed a slice with a moved cell"; exit 1; fi
 	@echo "check-base-test: the check failed the changed layout"
 
-# Slice ECO patch, from the new synthesis against the routed netlist
-$(SLICE_OUT)/eco_patch.sum: FORCE $(SLICE_NETLIST) $(BASE_FLOW)/pmon_slice/final.v
-	@$(call flow_sum,flow/eco_patch.py $(SLICE_NETLIST) $(BASE_FLOW)/pmon_slice/final.v)
+# An ECO's layouts must be those that its release record gives
+# The digests of the DEFs are those of md5sum, and those of the GDS files
+# those of scripts/gds_digest.py, which leaves out the dates of writing that
+# each GDS header holds. ECO_CHECK_DIR lets the test below give the check
+# changed layouts.
+ECO_DIGESTS = flow/release/release-$(ECO_RELEASE.$(ECO)).md5
+ECO_CHECK_DIR ?= $(FLOW_BUILD)
+
+check-eco-layouts: $(if $(filter $(FLOW_BUILD),$(ECO_CHECK_DIR)),$(SLICE_OUT)/final.gds $(TOP_OUT)/final.gds)
+	@test -n "$(ECO)" || { echo "check-eco-layouts: no ECO is named"; exit 1; }
+	@test -f $(ECO_DIGESTS) || { echo "check-eco-layouts: no $(ECO_DIGESTS)"; exit 1; }
+	@status=0; checked=0; while read digest kind name; do \
+	  case "$$digest" in \#*|"") continue;; esac; \
+	  case $$kind in \
+	    def) actual=$$(md5sum < $(ECO_CHECK_DIR)/$$name | cut -d' ' -f1);; \
+	    gds) actual=$$(python3 scripts/gds_digest.py $(ECO_CHECK_DIR)/$$name | cut -d' ' -f1);; \
+	    *) echo "check-eco-layouts: FAIL unknown kind $$kind in $(ECO_DIGESTS)"; status=1; continue;; \
+	  esac; \
+	  checked=$$((checked + 1)); \
+	  if [ "$$actual" = "$$digest" ]; then echo "check-eco-layouts: PASS $$name is the release $(ECO_RELEASE.$(ECO)) layout"; \
+	  else echo "check-eco-layouts: FAIL $$name has digest $$actual, the release record has $$digest"; status=1; fi; \
+	done < $(ECO_DIGESTS); \
+	test $$checked -gt 0 || { echo "check-eco-layouts: FAIL no digest in $(ECO_DIGESTS)"; exit 1; }; \
+	exit $$status
+
+# The check must fail on a slice DEF with one cell moved and on a slice GDS
+# with one coordinate changed, and only on those two
+check-eco-layouts-test: $(SLICE_OUT)/final.gds $(TOP_OUT)/final.gds
+	@rm -rf $(FLOW_BUILD)/check_eco_bad && mkdir -p $(FLOW_BUILD)/check_eco_bad/pmon_slice $(FLOW_BUILD)/check_eco_bad/pmon_top
+	@ln -s $(realpath $(TOP_OUT)/final.def) $(realpath $(TOP_OUT)/final.gds) $(FLOW_BUILD)/check_eco_bad/pmon_top/
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
+	  $(SLICE_OUT)/final.def > $(FLOW_BUILD)/check_eco_bad/pmon_slice/final.def
+	@python3 tests/cases/bad_gds.py $(SLICE_OUT)/final.gds $(FLOW_BUILD)/check_eco_bad/pmon_slice/final.gds
+	@$(MAKE) --no-print-directory check-eco-layouts ECO_CHECK_DIR=$(FLOW_BUILD)/check_eco_bad \
+	  > $(FLOW_BUILD)/check_eco_bad/check.log 2>&1; status=$$?; cat $(FLOW_BUILD)/check_eco_bad/check.log; \
+	  test $$status -ne 0 || { echo "check-eco-layouts-test: the check passed the changed layouts"; exit 1; }; \
+	  test $$(grep -c "FAIL pmon_slice/final\.\(def\|gds\) " $(FLOW_BUILD)/check_eco_bad/check.log) -eq 2 || \
+	    { echo "check-eco-layouts-test: the check did not fail both changed slice files"; exit 1; }; \
+	  test $$(grep -c "PASS pmon_top/" $(FLOW_BUILD)/check_eco_bad/check.log) -eq 2 || \
+	    { echo "check-eco-layouts-test: the check did not pass the unchanged top"; exit 1; }
+	@echo "check-eco-layouts-test: the check failed the changed slice layouts"
+
+ifneq ($(ECO),)
+# Slice ECO patch, from the ECO's synthesis against the routed netlist
+$(SLICE_OUT)/eco_patch.sum: FORCE $(SLICE_NETLIST) $(RELEASE_FLOW)/pmon_slice/final.v
+	@$(call flow_sum,flow/eco_patch.py $(SLICE_NETLIST) $(RELEASE_FLOW)/pmon_slice/final.v)
 $(SLICE_OUT)/eco_patch.tcl: $(SLICE_OUT)/eco_patch.sum
 	@echo "flow: pmon_slice eco_patch"
-	python3 flow/eco_patch.py --routed $(BASE_FLOW)/pmon_slice/final.v --new $(SLICE_NETLIST) \
+	python3 flow/eco_patch.py --routed $(RELEASE_FLOW)/pmon_slice/final.v --new $(SLICE_NETLIST) \
 	  --lib $(ECO_LIBS) --out $@ > $(SLICE_OUT)/eco_patch.log 2>&1 || { tail -5 $(SLICE_OUT)/eco_patch.log; exit 1; }
 	@grep "^eco_patch:" $(SLICE_OUT)/eco_patch.log
 
 # Slice ECO on the routed release 1.0 slice
-$(SLICE_OUT)/9_func_eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(BASE_FLOW)/pmon_slice/final.def
-	@$(call flow_sum,flow/func_eco.tcl $(LATE_LIB) flow/pmon_slice/route.tcl $(SLICE_SDC) $(SLICE_OUT)/eco_patch.tcl $(BASE_FLOW)/pmon_slice/final.def)
+$(SLICE_OUT)/9_func_eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(RELEASE_FLOW)/pmon_slice/final.def
+	@$(call flow_sum,flow/func_eco.tcl $(LATE_LIB) flow/pmon_slice/route.tcl $(SLICE_SDC) $(SLICE_OUT)/eco_patch.tcl $(RELEASE_FLOW)/pmon_slice/final.def)
 $(SLICE_OUT)/9_func_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(SLICE_OUT)/9_func_eco.odb: $(SLICE_OUT)/9_func_eco.sum
-	$(call slice_run,flow/func_eco.tcl,9_func_eco,FLOW_ECO_START=$(BASE_FLOW)/pmon_slice/final.odb FLOW_ECO_PATCH=$(SLICE_OUT)/eco_patch.tcl)
+	$(call slice_run,flow/func_eco.tcl,9_func_eco,FLOW_ECO_START=$(RELEASE_FLOW)/pmon_slice/final.odb FLOW_ECO_PATCH=$(SLICE_OUT)/eco_patch.tcl)
+endif
 
 func-eco-slice: $(SLICE_OUT)/9_func_eco.odb
 
@@ -283,7 +312,7 @@ ci-place-slice: $(SLICE_OUT)/3_place.odb
 CHECK_DEF_SLICE ?=
 CHECK_DEF_TOP ?=
 
-check-floorplan-slice: $(SLICE_OUT)/4_detail_place.odb
+check-floorplan-slice: $(if $(CHECK_DEF_SLICE),$(SLICE_OUT)/final.odb,$(SLICE_OUT)/4_detail_place.odb)
 	$(call slice_run,scripts/check_floorplan.tcl,check_floorplan,$(if $(CHECK_DEF_SLICE),CHECK_DEF=$(CHECK_DEF_SLICE)))
 
 # The check must fail on the bad layouts that the test case makes
@@ -383,12 +412,14 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/final.sum
 
 finish-top: $(TOP_OUT)/final.odb
 
-# Routed release 1.0 top on the new slice views
-$(TOP_OUT)/9_func_eco.sum: FORCE $(BASE_FLOW)/pmon_top/final.def $(TOP_SLICE_VIEWS)
-	@$(call flow_sum,flow/top_relink.tcl $(TOP_LATE_LIB) $(BASE_FLOW)/pmon_top/final.def)
+# Routed release 1.0 top on the ECO slice's views
+ifneq ($(ECO),)
+$(TOP_OUT)/9_func_eco.sum: FORCE $(RELEASE_FLOW)/pmon_top/final.def $(TOP_SLICE_VIEWS)
+	@$(call flow_sum,flow/top_relink.tcl $(TOP_LATE_LIB) $(RELEASE_FLOW)/pmon_top/final.def)
 $(TOP_OUT)/9_func_eco.odb: private FLOW_THREADS = $(TOP_LATE_THREADS)
 $(TOP_OUT)/9_func_eco.odb: $(TOP_OUT)/9_func_eco.sum
-	$(call top_run,flow/top_relink.tcl,9_func_eco,FLOW_ECO_START=$(BASE_FLOW)/pmon_top/final.odb)
+	$(call top_run,flow/top_relink.tcl,9_func_eco,FLOW_ECO_START=$(RELEASE_FLOW)/pmon_top/final.odb)
+endif
 
 func-eco-top: $(TOP_OUT)/9_func_eco.odb
 
@@ -422,7 +453,7 @@ $(TOP_OUT)/views/pmon_top_%.lib: $(TOP_OUT)/views.sum
 
 views-top: $(TOP_VIEWS)
 
-check-floorplan-top: $(TOP_OUT)/4_detail_place.odb
+check-floorplan-top: $(if $(CHECK_DEF_TOP),$(TOP_OUT)/final.odb,$(TOP_OUT)/4_detail_place.odb)
 	$(call top_run,scripts/check_floorplan.tcl,check_floorplan,$(if $(CHECK_DEF_TOP),CHECK_DEF=$(CHECK_DEF_TOP)))
 
 report-top: $(TOP_OUT)/4_detail_place.odb

@@ -6,14 +6,6 @@ synth = "build/synth/pmon_slice/synth.v"
 def = "build/flow/pmon_slice/final.def"
 gds = "build/flow/pmon_slice/final.gds"
 
-# Release 1.1 changes the routed slice of release 1.0 by a functional ECO,
-# which the build lays out again from the sources of that release.
-[frozen]
-start = "build/base/flow/pmon_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_074429_", "_074431_"]
-reason = "the change request of release 1.1 (alarms of a disabled client read clear) gives the three alarm flops a new data input. The ECO adds one AO21 for each (eco_cell0 to eco_cell2), in sites that fillers held, and removes the two gates that drove the data inputs of alarm bits 0 and 2 (_074429_, an OR2, and _074431_, a NAND2), since nothing else reads them. Bit 1's old gate also feeds other logic and stays"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pmon_slice.sdc"]

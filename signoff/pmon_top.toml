@@ -10,14 +10,6 @@ synth = "build/synth/pmon_top/synth.v"
 def = "build/flow/pmon_top/final.def"
 gds = "build/flow/pmon_top/final.gds"
 
-# Release 1.1 keeps the routed top of release 1.0, which the build lays out
-# again from the sources of that release, and merges the changed slice
-# into its GDS.
-[frozen]
-start = "build/base/flow/pmon_top/final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pmon_top.sdc"]
@@ -32,12 +24,6 @@ name = "pmon_slice"
 lef = "$slice_views/pmon_slice.lef"
 gds = "$slice_out/final.gds"
 lib = { slow = "$slice_views/pmon_slice_SS.lib", typical = "$slice_views/pmon_slice_TT.lib", fast = "$slice_views/pmon_slice_FF.lib" }
-
-# The slice's own whole run says OPEN while its equivalence row stands
-# (signoff/pending), and the top then takes no power from that run. Each
-# slice counts with the power of the slice's whole run instead.
-[power]
-macro_mw.pmon_slice = 81.343
 
 [[macro]]
 name = "fakeregfile_128x64"

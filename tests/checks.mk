@@ -1,6 +1,6 @@
 # Scan shift and unknown-value checks
 
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 CHECK_STAGE ?= 4_detail_place
 CHECK_MEMORIES := macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 
@@ -14,9 +14,9 @@ check-tools:
 # Write a level's netlist from its placed database, since the layout flow
 # keeps only the database and the DEF of that stage.
 define check_write_netlist
-	@test -f build/flow/$(1)/$(CHECK_STAGE).odb || { echo "checks: no build/flow/$(1)/$(CHECK_STAGE).odb"; exit 1; }
+	@test -f $(FLOW_BUILD)/$(1)/$(CHECK_STAGE).odb || { echo "checks: no $(FLOW_BUILD)/$(1)/$(CHECK_STAGE).odb"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)/netlists
-	@CHECK_DATABASE=build/flow/$(1)/$(CHECK_STAGE).odb CHECK_NETLIST=$(CHECKS_OUT)/netlists/$(1).v \
+	@CHECK_DATABASE=$(FLOW_BUILD)/$(1)/$(CHECK_STAGE).odb CHECK_NETLIST=$(CHECKS_OUT)/netlists/$(1).v \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads 1 tests/scan/write_netlist.tcl > $(CHECKS_OUT)/netlists/$(1).log 2>&1 \
 	  || { tail -5 $(CHECKS_OUT)/netlists/$(1).log; exit 1; }
 	@grep "^netlist:" $(CHECKS_OUT)/netlists/$(1).log
@@ -27,7 +27,7 @@ check_scan_run = SIMULATE="$(call check_simulate_gates,$(1)_scan_tb,$(3)/files.f
 
 # $(call check_xprop_rtl_run,RTL FOLDER,FOLDER)
 check_xprop_rtl_run = mkdir -p $(2) && \
-  printf '%s\n' $(patsubst rtl/%,$(1)/%,$(TOP_FILES)) $(CHECK_MEMORIES) tests/models/ICGx1_ASAP7_75t_R.sv \
+  printf '%s\n' $(patsubst $(RTL_DIR)/%,$(1)/%,$(TOP_FILES)) $(CHECK_MEMORIES) tests/models/ICGx1_ASAP7_75t_R.sv \
     tests/xprop/pmon_top_xprop_tb.sv > $(2)/files.f && \
   SIMULATE="$(call check_simulate,pmon_top_xprop_tb,$(2)/files.f)" \
     tests/xprop/check_xprop.sh pmon_top_xprop_tb $(2)/files.f $(2)/simulation.log
@@ -73,7 +73,7 @@ check-scan-test: check-tools
 check-xprop: check-xprop-rtl check-xprop-slice
 
 check-xprop-rtl: check-tools
-	@$(call check_xprop_rtl_run,rtl,$(CHECKS_OUT)/xprop/rtl)
+	@$(call check_xprop_rtl_run,$(RTL_DIR),$(CHECKS_OUT)/xprop/rtl)
 
 check-xprop-slice: check-tools
 	$(call check_write_netlist,pmon_slice)
@@ -85,7 +85,7 @@ check-xprop-test: check-tools
 	$(call check_write_netlist,pmon_slice)
 	@mkdir -p $(CHECKS_OUT)/cases
 	@for case in alarm sequence; do \
-	  tests/cases/bad_rtl.sh $$case $(CHECKS_OUT)/cases/rtl_$$case || exit 1; \
+	  RTL_DIR=$(RTL_DIR) tests/cases/bad_rtl.sh $$case $(CHECKS_OUT)/cases/rtl_$$case || exit 1; \
 	  if $(call check_xprop_rtl_run,$(CHECKS_OUT)/cases/rtl_$$case,$(CHECKS_OUT)/cases/xprop_$$case) \
 	    > $(CHECKS_OUT)/cases/xprop_$$case.log 2>&1; then \
 	    echo "check-xprop-test: the check passed the $$case RTL"; exit 1; fi; \

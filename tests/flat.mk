@@ -2,8 +2,8 @@
 
 FLAT_OUT ?= build/flat
 FLAT_THREADS ?= 2
-FLAT_SLICE_DIR ?= build/flow/pmon_slice/views
-FLAT_TOP_DIR ?= build/flow/pmon_top
+FLAT_SLICE_DIR ?= $(FLOW_BUILD)/pmon_slice/views
+FLAT_TOP_DIR ?= $(FLOW_BUILD)/pmon_top
 FLAT_SDC ?= constraints/pmon_top.sdc
 # The slice's constraints hold the port budgets that the lanes are judged by
 FLAT_SLICE_SDC ?= constraints/pmon_slice.sdc

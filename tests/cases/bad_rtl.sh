@@ -1,12 +1,13 @@
 #!/bin/bash
 # Faulty copy of the RTL
+# RTL_DIR names the RTL that the copy is made from (rtl by default).
 
 set -eu
 case_name=$1
 copy=$2
 rm -rf "$copy"
 mkdir -p "$(dirname "$copy")"
-cp -r rtl "$copy"
+cp -r "${RTL_DIR:-rtl}" "$copy"
 
 case $case_name in
   # the top's alarm return registers lose their reset
@@ -35,13 +36,18 @@ PY
     file=$copy/top/pmon_readout_handshake.sv
     sed -i "/^      req_seq <= 1'b0;$/d" "$file"
     ;;
+  # the tap stations skip their column register: the tap reaches the slices a cycle early
+  short_station)
+    file=$copy/top/pmon_tap_station.sv
+    sed -i 's/^\(    launch_word <= \){cross_word\[TICK_BIT\] & rst_n, cross_word\[TAP_BITS-1:0\] & keep_mask};$/\1{tick \& rst_n, edge_word \& keep_mask};/' "$file"
+    ;;
   *)
     echo "cases: unknown case $case_name"
     exit 1 ;;
 esac
 
-if cmp -s "$file" "rtl/${file#$copy/}"; then
+if cmp -s "$file" "${RTL_DIR:-rtl}/${file#$copy/}"; then
   echo "cases: $file did not change"
   exit 1
 fi
-echo "cases: $case_name, reset removed in $file"
+echo "cases: $case_name, changed $file"

@@ -1,12 +1,13 @@
 #!/bin/bash
 # Faulty RTL copies for the review cases
+# RTL_DIR names the RTL that the copy is made from (rtl by default).
 
 set -eu
 case_name=$1
 copy=$2
 rm -rf "$copy"
 mkdir -p "$(dirname "$copy")"
-cp -r rtl "$copy"
+cp -r "${RTL_DIR:-rtl}" "$copy"
 
 case $case_name in
   # the deskew holds 16 blocks a lane at 100G (and 32 at 40G)
@@ -40,63 +41,14 @@ new = """    if (!rst_n) begin
 open(path, "w").write(text.replace(old, new))
 PY
     ;;
-  # the alarm flop of release 1.0: no mask for a disabled client
-  no_mask)
-    file=$copy/slice/pmon_slice.sv
-    python3 - "$file" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-old = """    else if (!enable) begin
-      alarm_out <= 3'b000;
-    end
-"""
-assert old in text
-open(path, "w").write(text.replace(old, ""))
-PY
-    ;;
-  # the mask one cycle late: the alarm flop takes ENABLE through a register of its own
-  late_mask)
-    file=$copy/slice/pmon_slice.sv
-    python3 - "$file" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-old = """  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alarm_out <= 3'b111;
-    end
-    else if (!enable) begin
-"""
-new = """  logic enable_late;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_late <= 1'b1;
-    end
-    else begin
-      enable_late <= enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alarm_out <= 3'b111;
-    end
-    else if (!enable_late) begin
-"""
-assert old in text
-open(path, "w").write(text.replace(old, new))
-PY
-    ;;
   *)
     echo "review: unknown case $case_name"
     exit 1 ;;
 esac
 
-if cmp -s "$file" "rtl/${file#$copy/}"; then
+if cmp -s "$file" "${RTL_DIR:-rtl}/${file#$copy/}"; then
   echo "review: $file did not change"
   exit 1
 fi
 echo "review: $case_name copy in $copy"
-diff "rtl/${file#$copy/}" "$file" || true
+diff "${RTL_DIR:-rtl}/${file#$copy/}" "$file" || true

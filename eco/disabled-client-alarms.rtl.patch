@@ -1,5 +1,5 @@
-RTL changes of release 1.1 against release 1.0 (change request: alarms of a disabled client read clear).
-Written by 'git diff release-1.0 HEAD -- rtl'. The build takes them back from a copy of rtl/ to rebuild the release 1.0 layouts.
+Change request disabled-client-alarms (release 1.1): alarms of a disabled client read clear. RTL change.
+Applied by make to a copy of the sources (Makefile, section ECO releases); written by git diff from the release 1.0 RTL.
 
 diff --git a/rtl/slice/pmon_slice.sv b/rtl/slice/pmon_slice.sv
 index 5a7016c..590fe94 100644

@@ -1,0 +1,18 @@
+{
+  "generated": "by make designs from the source folders, not by hand",
+  "top": "pmon_top",
+  "files": ["build/eco-1/src/rtl/common/pmon_pkg.sv", "build/eco-1/src/rtl/common/pmon_clock_gate.sv", "build/eco-1/src/rtl/common/pmon_reset_sync.sv", "build/eco-1/src/rtl/common/pmon_sram_128x64.sv", "build/eco-1/src/rtl/common/pmon_sram_64x64.sv", "build/eco-1/src/rtl/common/pmon_sync.sv", "build/eco-1/src/rtl/slice/pmon_alignment.sv", "build/eco-1/src/rtl/slice/pmon_ber_monitor.sv", "build/eco-1/src/rtl/slice/pmon_block_lock.sv", "build/eco-1/src/rtl/slice/pmon_counter_bank.sv", "build/eco-1/src/rtl/slice/pmon_counter_readout.sv", "build/eco-1/src/rtl/slice/pmon_crc32.sv", "build/eco-1/src/rtl/slice/pmon_decode_path.sv", "build/eco-1/src/rtl/slice/pmon_decoder.sv", "build/eco-1/src/rtl/slice/pmon_descrambler.sv", "build/eco-1/src/rtl/slice/pmon_deskew.sv", "build/eco-1/src/rtl/slice/pmon_deskew_bank.sv", "build/eco-1/src/rtl/slice/pmon_deskew_tags.sv", "build/eco-1/src/rtl/slice/pmon_event_router.sv", "build/eco-1/src/rtl/slice/pmon_fec_stats.sv", "build/eco-1/src/rtl/slice/pmon_frame_classify.sv", "build/eco-1/src/rtl/slice/pmon_frame_parser.sv", "build/eco-1/src/rtl/slice/pmon_interval.sv", "build/eco-1/src/rtl/slice/pmon_reg_node.sv", "build/eco-1/src/rtl/slice/pmon_rotator.sv", "build/eco-1/src/rtl/slice/pmon_router_arbiter.sv", "build/eco-1/src/rtl/slice/pmon_slice.sv", "build/eco-1/src/rtl/slice/pmon_tap_input.sv", "build/eco-1/src/rtl/top/pmon_ahb_slave.sv", "build/eco-1/src/rtl/top/pmon_alarm_return.sv", "build/eco-1/src/rtl/top/pmon_chain_master.sv", "build/eco-1/src/rtl/top/pmon_readout_handshake.sv", "build/eco-1/src/rtl/top/pmon_readout_master.sv", "build/eco-1/src/rtl/top/pmon_tap_station.sv", "build/eco-1/src/rtl/top/pmon_tick_path.sv", "build/eco-1/src/rtl/top/pmon_top.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}, {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "bench": {"top": "pmon_tb", "files": ["build/eco-1/src/model/pmon_model_pkg.sv", "build/eco-1/src/tb/pmon_tb.sv"], "inc": [], "data": [],
+            "seconds": 40, "plusargs": ["+test=workload", "+test=registers", "+test=error_burst", "+test=tick_drain", "+test=core_reset", "+test=fabric_reset", "+test=skew_tick", "+test=mode_40g", "+test=lock_loss", "+test=back_to_back", "+test=alarm_disable"]},
+  "spec": "doc/interface.rst",
+  "model": "build/eco-1/src/model/pmon_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "pmon_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pmon_top/setup.tcl", "sdc": ["constraints/pmon_top.sdc"]},
+  "goal": {"figure": "bench_slice_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
