@@ -29,7 +29,7 @@ $(SYNTH_DIR)/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools
 # The top reads the slow view of the placed release 1.0 slice, so that
 # synthesis times the paths into the slices. A clean build and a later one
 # then give the same netlist.
-SLICE_SLOW_VIEW := $(BASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib
+SLICE_SLOW_VIEW := $(RELEASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib
 
 $(SYNTH_DIR)/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	mkdir -p $(@D)
@@ -43,11 +43,14 @@ $(SYNTH_DIR)/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth
 # through a link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one level down. The scan outputs leave both
 # sides, since the chains exist only in the netlist.
-NETLIST ?= build/synth/pmon_slice/synth.v
+# The RTL and the synthesis stages are those of SYNTH_DIR, an ECO's own
+# with ECO set.
+NETLIST ?= $(SYNTH_DIR)/pmon_slice/synth.v
 EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
-EQUIV_DIR = $(realpath build)/equiv/pmon_slice/$(EQUIV_NAME)
+EQUIV_ROOT ?= build/equiv
+EQUIV_DIR = $(realpath $(dir $(EQUIV_ROOT)))/$(notdir $(EQUIV_ROOT))/pmon_slice/$(EQUIV_NAME)
 
-equiv-slice: $(NETLIST) build/synth/pmon_slice/synth.v
+equiv-slice: $(NETLIST) $(SYNTH_DIR)/pmon_slice/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
 	@echo "equivalence: reference of the slice RTL"
@@ -56,7 +59,7 @@ equiv-slice: $(NETLIST) build/synth/pmon_slice/synth.v
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@echo "equivalence: netlist $(NETLIST) without its scan outputs"
 	python3 tools/drop_output.py scan_out < $(NETLIST) > $(EQUIV_DIR)/netlist/netlist.v
-	cp -r $(realpath build/synth/pmon_slice/stages) $(EQUIV_DIR)/stages
+	cp -r $(realpath $(SYNTH_DIR)/pmon_slice/stages) $(EQUIV_DIR)/stages
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SS_LIBS) $(MEMORY_LIBS)))|' \
 	  -e 's|@IGNORED@|$(if $(shell grep -l -E 'TAPCELL|FILLER|DECAP' $(NETLIST)),ignored_cells: [TAPCELL_ASAP7_75t_R$(comma) TAPCELL_ASAP7_75t_L$(comma) TAPCELL_ASAP7_75t_SL$(comma) FILLER*$(comma) DECAP*],)|' \
 	  -e 's|@THREADS@|$(THREADS)|' tools/equiv_slice.yaml > $(EQUIV_DIR)/job.yaml
@@ -66,12 +69,12 @@ equiv-slice: $(NETLIST) build/synth/pmon_slice/synth.v
 
 # The check must fail on a netlist with one gate changed: the first NAND2 of
 # the slice netlist becomes a NOR2.
-equiv-slice-fault: build/synth/pmon_slice/synth.v
-	mkdir -p build/equiv/fault
-	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $< > build/equiv/fault/one_gate.v
-	@cmp -s $< build/equiv/fault/one_gate.v && { echo "equivalence: no gate was changed"; exit 1; } || true
-	@if $(MAKE) --no-print-directory equiv-slice NETLIST=build/equiv/fault/one_gate.v; then \
+equiv-slice-fault: $(SYNTH_DIR)/pmon_slice/synth.v
+	mkdir -p $(EQUIV_ROOT)/fault
+	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $< > $(EQUIV_ROOT)/fault/one_gate.v
+	@cmp -s $< $(EQUIV_ROOT)/fault/one_gate.v && { echo "equivalence: no gate was changed"; exit 1; } || true
+	@if $(MAKE) --no-print-directory equiv-slice NETLIST=$(EQUIV_ROOT)/fault/one_gate.v; then \
 	  echo "equivalence: FAIL, the changed netlist was proved equal"; exit 1; fi
-	@grep -q 'Verdict: NOT-EQUIVALENT' build/equiv/pmon_slice/one_gate/check.log || \
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_ROOT)/pmon_slice/one_gate/check.log || \
 	  { echo "equivalence: FAIL, the check ended without finding the difference"; exit 1; }
 	@echo "equivalence: the changed netlist was refused, as it must be"
