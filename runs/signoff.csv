@@ -1,6 +1,6 @@
 name,figure,value
 pmon_slice,bench_slice_gbps,148.55
-pmon_slice,cell_area_um2,8844.33
+pmon_slice,cell_area_um2,8844.42
 pmon_slice,core_area_um2,23522.8
 pmon_slice,die_area_um2,23679.1
 pmon_slice,excepted_endpoints,4
@@ -8,11 +8,11 @@ pmon_slice,exceptions,6
 pmon_slice,hold_slack_ns,0.005001
 pmon_slice,max_delays_ns,0.889
 pmon_slice,period_ns,0.889
-pmon_slice,power_mw,81.343
-pmon_slice,setup_slack_ns,0.010028
-pmon_slice,synth_cells,49171
+pmon_slice,power_mw,81.3432
+pmon_slice,setup_slack_ns,0.010027
+pmon_slice,synth_cells,49697
 pmon_slice,timed_endpoints,50560
-pmon_slice,wire_length_um,427992
+pmon_slice,wire_length_um,428019
 pmon_top,bench_slice_gbps,148.55
 pmon_top,cell_area_um2,2572.51
 pmon_top,core_area_um2,230076
