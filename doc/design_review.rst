@@ -330,12 +330,13 @@ carries, and the run that covers it.
      - serious
      - ``make record`` runs the slice's whole sign-off with ``--record``
        into the folder that the top reads before the top's record runs;
-       the figures are committed and ``make signoff`` with ``--release``
-       runs on a clean checkout of that commit, the slice first.
-     - the release procedure in the README and ``make record``; not run
-       yet, since release 1.1 waits on two open sign-off checks (README,
-       section Releases). The top now takes each slice at its own run's
-       power from ``power.macro_mw`` as well.
+       the figures are committed and ``make signoff`` runs on a clean
+       checkout of that commit, the slice first. The top takes each slice
+       at the power typed in its release 1.1 configuration
+       (``power.macro_mw``), and ``make check-slice-power`` requires that
+       figure to be the one of the slice's whole run of the same build.
+     - the release procedure in the README, ``make record`` and ``make
+       check-slice-power``, run for release 1.1 (runs/release-1.1.rst)
    * - R11.1
      - The row 4 slice answers a ``CTRL`` write in W+3 while the masked
        alarm reaches the pin only in W+4 or W+5, so the stated order of

@@ -12,12 +12,14 @@ rows, and the logic of the top fills the regions and channels around them.
 The Escanaba-PMON interface gives the behaviour at each port and register,
 and the Escanaba-PMON plan the structure behind it.
 
-These notes hand over release 1.0 and describe the candidate of release 1.1
-(section Changes in release 1.1), which is not signed off yet (section Open
+These notes hand over release 1.0 and release 1.1, which changes the slice
+by an ECO (section Changes in release 1.1). Release 1.1 is not signed off by
+the sign-off command: one check of the slice stays open as a limit of the
+command's prover, with the project's own proof in its place (section Open
 items). Each measured figure below names its run. The figures of release 1.0
 come from the layouts that ``make signoff`` built from a clean checkout of
-commit 579857e (run record release-1.0); those of the candidate from a clean
-checkout of commit f0ad165 (run record signoff-1.1).
+commit 579857e (run record release-1.0); those of release 1.1 from a clean
+checkout of its release commit, 33d65a4 (run record release-1.1).
 
 Outline and pins
 ----------------
@@ -411,23 +413,54 @@ slice layout  ``pmon_slice.gds``: the three gates, their wires  yes
 slice netlist ``pmon_slice.v``                                  yes
 slice timing  ``pmon_slice_SS.lib``, ``_TT``, ``_FF``           yes
 slice SPEF    ``pmon_slice_SS.spef``, ``_TT``, ``_FF``          yes
-slice SDC     ``pmon_slice.sdc``: the register that each budget yes
-              is tied to is another one at the same mean
-              arrival
+slice SDC     ``pmon_slice.sdc``: the register that each       yes
+              budget is tied to is another one at the same
+              mean arrival
 slice LEF     ``pmon_slice.lef``                                no
 top layout    ``pmon_top.gds``: the new slice merged in         yes
 top timing    ``pmon_top_SS.lib``, ``_TT``, ``_FF``: the paths  yes
               through the slices
-top SPEF      ``pmon_top_SS.spef``, ``_TT``, ``_FF``: the date  yes
-              line only
-top LEF, netlist, SDC                                           no
+top SPEF      ``pmon_top_SS.spef``, ``_TT``, ``_FF``; the date   no
+              line alone differs
+top views     ``pmon_top.lef``, ``pmon_top.v``,                no
+              ``pmon_top.sdc``
 slice budgets ``pmon_slice_budgets.sdc``, bus plan              no
 ============= ================================================ =========
 
-``SUMS`` in the hand-off folder gives the checksum of each file. Compare it
-with the one of release 1.0 to see which views to take again. The GDS and
-SPEF files carry the date they were written, so their checksums differ
-between any two builds; the table says what changed in their content.
+``SUMS`` in the hand-off folder gives the checksum of each file. The release
+run of release 1.1 (run record release-1.1, commit 33d65a4) wrote these::
+
+  c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
+  df3138f59009699abdebeb5a163fc658  ./pmon_slice/pmon_slice.gds
+  481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
+  09aa4031e9a401ed7c4077836b8cb2f7  ./pmon_slice/pmon_slice.sdc
+  11b50d05fdb0bd49b7ed1474388c1717  ./pmon_slice/pmon_slice.v
+  b9acb63ea016f316d4800639ab9bc77a  ./pmon_slice/pmon_slice_FF.lib
+  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_FF.spef
+  fd6c67f7c0541db5bc7555504073b31f  ./pmon_slice/pmon_slice_SS.lib
+  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_SS.spef
+  8109373b196d2abe4b9f0fa3d7a233b7  ./pmon_slice/pmon_slice_TT.lib
+  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_TT.spef
+  d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
+  94bbca507688f278337d7e854b90e741  ./pmon_top/pmon_top.gds
+  cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
+  adead75702794fc0d659b8efcb27de18  ./pmon_top/pmon_top.sdc
+  b50a8207afa8982d322149579499ddce  ./pmon_top/pmon_top.v
+  64bd524ff03aa63ae767778628ad9b2b  ./pmon_top/pmon_top_FF.lib
+  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_FF.spef
+  0882a2987212289cf9a970cc2abadf27  ./pmon_top/pmon_top_SS.lib
+  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_SS.spef
+  7c9b6bcdba763b6a2b758e6874059da5  ./pmon_top/pmon_top_TT.lib
+  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_TT.spef
+
+The GDS and SPEF files carry the date they were written, so their checksums
+differ between any two builds. The column Changed above compares content,
+the GDS files with their dates set to zero and the SPEF files without their
+date line: the release 1.1 views of that build, which have the same content
+as those of a second build of the same commit, against the release 1.0
+views that ``make handoff`` wrote from the release 1.0 layouts of that
+second build. The views marked no are identical in content; the others
+differ as the table says.
 
 Spare cells for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,8 +492,9 @@ end of the south-edge register rows is enough there.
 What was checked
 ----------------
 
-Release 1.0 rests on the runs below (run record release-1.0), all on the
-layouts that ``make signoff`` built from a clean checkout.
+Release 1.0 rests on the first runs below (run record release-1.0) and
+release 1.1 on the last (run record release-1.1), each on the layouts that
+``make signoff`` built from a clean checkout of the release.
 
 ====================================== =============== ==========================================
 Check                                  Run             Result
@@ -477,14 +511,20 @@ tap and alarm latency (RTL)            tap latency     taps 3 cycles, alarms 2 c
                                        check
 netlists equal to the RTL              both release    proved with ``scan_en`` at 0
                                        runs
-whole sign-off of the 1.1 candidate    signoff-1.1     SIGNOFF OPEN on both levels, 29 checks
+whole sign-off of release 1.1          release-1.1     SIGNOFF OPEN on both levels, 29 checks
                                                        passed on each; open: the slice's equiv
-                                                       and the top's frozen (tool limits) and
-                                                       the top's levels.
-routed 1.1 slice equal to the RTL      signoff-1.1     proved by the flow's equivalence checker
-                                                       (``make check-equiv-final``)
-flat timing of the 1.1 candidate       signoff-1.1     Setup +29.5 ps at SS, hold +6.1 ps at FF,
+                                                       (tool row) and the top's levels, which
+                                                       follows from it. The change's own targets
+                                                       pass (plan, Release 1.1 as an ECO).
+routed 1.1 slice equal to the RTL      release-1.1     proved by the flow's equivalence checker
+                                                       (``make check-equiv-final ECO=eco-1``)
+flat timing of release 1.1             release-1.1     Setup +29.5 ps at SS, hold +6.1 ps at FF,
                                                        no tap lane pin outside its budgets.
+tap and alarm latency of release 1.1   release-1.1     taps 3 cycles, alarms within 3 cycles
+                                                       (``make check-latency``, patched RTL)
+release 1.1 layouts                    release-1.1     the slice DEF and both GDS files as in the
+                                                       candidate build, the top DEF release
+                                                       1.0's
 ====================================== =============== ==========================================
 
 The following were not checked:
@@ -504,13 +544,14 @@ The following were not checked:
 Open items
 ----------
 
-- Release 1.1 is not signed off. Sign-off leaves two checks open, which
-  ``signoff/pending`` lists as tool limits: the slice's equivalence check
-  cannot settle 26 CRC-32 registers between the ECO'd netlist and the new
-  synthesis, and the top's frozen check refuses a start that equals the
-  kept top. Their own checks pass (``make check-equiv-final``, ``make
-  check-top-kept``). Every other check of both levels passes on the
-  candidate (runs/signoff-1.1.rst).
+- Release 1.1 is not signed off by the sign-off command. Its release run
+  left one check open, which ``signoff/pending`` lists as a limit of the
+  command's prover: the slice's equivalence check cannot settle 26 CRC-32
+  registers between the ECO'd netlist and the synthesis of the ECO's
+  sources. The flow's equivalence checker proves the routed slice equal to
+  the RTL in its place (``make check-equiv-final ECO=eco-1``). The top's
+  levels check, which needs the slice's run to pass, stays open with it.
+  Every other check of both levels passed (runs/release-1.1.rst).
 
 - The top carries 2,226 hold buffers against an aim of 2,000. Most pad the
   tap inputs to the south-edge registers, and none of them costs a budget.

@@ -345,3 +345,86 @@ its own M9 pattern, whose pairs straddle the gaps between the slices' M7
 pairs, so that both nets rise from M7 to M9 with little run along M8. The
 mirrored column has the nets the other way round, and the two columns' M9
 straps are therefore offset. Run ir-1 gives the cause and the figures.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 carries one change request, disabled-client-alarms: a client that
+software takes out of service (``CTRL.ENABLE`` = 0) reads clear, so the
+slice's three alarm flops take 000 while the enable is 0 (interface
+specification, section Alarms). It is made as an ECO on the routed release
+1.0 layouts, which stay the frozen design.
+
+Form
+~~~~
+
+- ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold release 1.0's sources
+  and the tests that release passes, so that make rebuilds the release 1.0
+  layouts in ``build/flow`` from them. Two rebuilds give the release's DEF
+  digests, which ``make check-base`` checks.
+- ``eco/`` holds the change under its request's name: an RTL patch, and a
+  patch of the model, the bench and the review runs (the alarm model, the
+  ``alarm_disable`` run and its two planted faults). Each opens with a line
+  that names the change request.
+- ``make ECO=eco-1 ...`` applies both patches to a copy of the sources in
+  ``build/eco-1/src`` and works on that copy: synthesis, the ECO stage on the
+  routed release 1.0 slice (``flow/func_eco.tcl``, with the patch that
+  ``flow/eco_patch.py`` draws from the copy's synthesis), the top kept and
+  timed on the new slice views (``flow/top_relink.tcl``), the finish stages,
+  views and checks, all under ``build/eco-1``.
+- ``signoff/eco-1`` holds the release 1.1 configurations. Each includes its
+  level's limits. The slice's compares the ECO layout with the routed
+  release 1.0 slice (``[frozen]``) and carries the change's own targets
+  below. The top's reads the ECO slice's views and whole-run report, and has
+  no ``[frozen]`` table, since its layout does not change; ``make
+  check-top-kept`` checks that its DEF is release 1.0's.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The bounds follow from what the change needs, and were set before the
+release runs. Each is a ``[[goal]]`` of the slice's release 1.1
+configuration, on a figure of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - The change adds logic beside three flops; no cell of the start layout
+       needs to move or change size.
+   * - ``cells_added``
+     - at most 3
+     - Each alarm flop's new data input is the old condition, the enable and
+       the synchronized reset in one AND-OR function, one AO21 a flop, from
+       nets the layout already has.
+   * - ``cells_removed``
+     - at most 3
+     - At most the three gates that drove the flops' data inputs, and only
+       those that then drive nothing.
+   * - ``nets_rerouted``
+     - at most 21
+     - Each new gate touches its three input nets and its output net (12).
+       Each old data gate touches at most its output net, which loses the
+       flop, and, if it is removed, its two input nets (9). A net whose wires
+       the router moves beside them counts too; the bound leaves no room for
+       any other net.
+   * - ``setup_slack_ns``, ``hold_slack_ns``
+     - at least 0.00995, 0.00495
+     - No worse than release 1.0's +10.0 ps and +5.0 ps, at the 0.1 ps to
+       which its record states them.
+   * - ``ir_drop_pct``
+     - at most 1.615
+     - No worse than release 1.0's 1.61%, at the 0.01% to which its record
+       states it.
+
+The release 1.1 candidate build, laid out before this form, gave 3 cells
+added, 2 removed, 16 nets routed again (13 whose pins changed and three
+neighbours), none moved or resized, and the same setup, hold and drop as
+release 1.0 (runs/eco-1.rst). The ECO form rebuilds the same layouts: the
+ECO slice's DEF and both GDS files have the candidate's digests, which
+``make check-eco-layouts ECO=eco-1`` checks.

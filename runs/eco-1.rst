@@ -1,5 +1,5 @@
 eco-1: alarms of a disabled client, as an ECO on the routed release 1.0 slice
-============================================================================
+=============================================================================
 
 The change request of release 1.1 makes a slice's three alarm flops take 000
 while ``CTRL.ENABLE`` is 0. It changes one RTL statement of ``pmon_slice`` and
@@ -156,3 +156,15 @@ budgets.
 
 Not checked here: the whole sign-off runs, which the release procedure makes
 (runs/release-1.1.rst), and dynamic drop.
+
+Since this run
+--------------
+
+The change was later put into the ECO form (plan, section Release 1.1 as an
+ECO): ``rtl/`` holds release 1.0's sources again, so the release 1.0 layouts
+build in ``build/flow`` with no reverse patch, and the change stands in
+``eco/`` as the patches of change request disabled-client-alarms, which make
+applies to a copy in ``build/eco-1/src``. The ECO stage, its patch and the
+top's relink are the same scripts, and they gave the same layouts: the ECO
+slice's DEF and both GDS files have the digests of this run's build
+(``make check-eco-layouts ECO=eco-1``; runs/release-1.1.rst).

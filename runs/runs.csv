@@ -56,3 +56,9 @@ signoff-1.1-slice,2026-12-21,f0ad165,pmon_slice,whole sign-off of the release 1.
 signoff-1.1-top,2026-12-21,f0ad165,pmon_top,whole sign-off of the release 1.1 candidate (SIGNOFF OPEN: frozen and levels),83.8,0.0,6.3,0,0,2572,83.6
 toolrows-1.1-slice,2026-12-21,f0ad165,pmon_slice,equiv run again (--only; SIGNOFF PARTIAL: equiv open),not run,not run,not run,not run,not run,not run,not run
 toolrows-1.1-top,2026-12-21,f0ad165,pmon_top,frozen run again (--only; SIGNOFF PARTIAL: frozen open),not run,not run,not run,not run,not run,not run,not run
+record-1.1-slice,2026-12-21,645e551 (documents uncommitted),pmon_slice,whole sign-off with --record (make record; SIGNOFF OPEN: equiv),10.0,0.0,5.0,0,0,8844,45.2
+record-1.1-top,2026-12-21,645e551 (documents uncommitted),pmon_top,record runs (--only; SIGNOFF PARTIAL),83.8,0.0,6.3,not read,not run,2572,83.6
+release-1.1-slice,2026-12-21,33d65a4,pmon_slice,release run of release 1.1 (make signoff; SIGNOFF OPEN: equiv),10.0,0.0,5.0,0,0,8844,45.2
+release-1.1-top,2026-12-21,33d65a4,pmon_top,release run of release 1.1 (make signoff; SIGNOFF OPEN: levels),83.8,0.0,6.3,0,0,2572,83.6
+release-1.1-flat,2026-12-21,33d65a4,pmon_top,flat timing of release 1.1 (make flat-timing; both modes at SS and FF),29.5,0.0,6.1,not run,not run,not run,not run
+release-1.0-rebuild,2026-12-21,3b2aa0d,both,release 1.0 layouts rebuilt from their commit (DEF digests of the release),not run,not run,not run,not run,not run,not run,not run

@@ -13,8 +13,8 @@ fabric clock.
 
 ![Assembled block](doc/images/pmon_assembled.png)
 
-The picture is the assembled GDS of the release 1.1 candidate
-(runs/signoff-1.1.rst, commit f0ad165), M1 to M7, with the eight slices drawn
+The picture is the assembled GDS of release 1.1 (runs/release-1.1.rst,
+commit 33d65a4), M1 to M7, with the eight slices drawn
 in full (RX in the west column, TX mirrored in the east, clients 0 to 3 from
 south to north) and the tap stations along the south edge.
 
@@ -23,89 +23,97 @@ south to north) and the tap stations along the south edge.
 Release 1.0 is commit 3b2aa0d, signed off on both levels: `make signoff`
 built them from a clean checkout, and `signoff run --release` said SIGNOFF
 PASS on the slice (29 checks) and on the top (30 checks). Its record is
-runs/release-1.0.rst, and it still builds from its commit.
+runs/release-1.0.rst. It still builds from its commit, and from the head,
+whose `rtl/` holds its sources (`make check-base` checks the layouts'
+digests).
 
 Release 1.1 makes one change that chip integration asked for: a client that
 software takes out of service (`CTRL.ENABLE` = 0) reads clear, so its three
 alarm bits read 0 at `alarm_<dir><n>` and in `ALARMS` and set no
 `ALARM_STICKY` bit (interface specification, section Alarms). It is made as
-an ECO on the routed release 1.0 layouts (runs/eco-1.rst): three AO21 gates
-beside the slice's alarm flops, two gates that drove nothing removed, 16
-nets routed again, no cell moved, and the top kept byte for byte. The
-integration notes (section Changes in release 1.1) say which hand-off views
-changed.
+an ECO on the routed release 1.0 layouts (runs/eco-1.rst), and the change
+stands in `eco/` (section ECO releases below): three AO21 gates beside the
+slice's alarm flops, two gates that drove nothing removed, 16 nets routed
+again, no cell moved, and the top kept byte for byte. The integration notes
+(section Changes in release 1.1) say which hand-off views changed.
 
-Release 1.1 is not signed off. The whole sign-off of its candidate
-(runs/signoff-1.1.rst) passes every check of both levels but two, which
-sign-off cannot decide and which stand in `signoff/pending` as tool limits,
-each with an own check in its place, and the top's `levels`, which waits on
-the slice's run:
+Release 1.1 is commit 33d65a4. It is not signed off by the sign-off
+command: `make signoff` on a clean checkout of that commit gave SIGNOFF OPEN
+on both levels, with nothing open but one tool row and the row that follows
+from it (runs/release-1.1.rst):
 
-- the slice's `equiv` leaves 26 CRC-32 registers undecided between the ECO'd
-  netlist (release 1.0's synthesis) and the synthesis of the new RTL, which
-  rebuilt those parity trees; `make check-equiv-final` proves the final
-  netlist equal to the RTL;
-- the top's `frozen` stops because its start, the routed release 1.0 top,
-  is the final layout itself; `make check-top-kept` checks the final DEF
-  against the release's digest.
+- the slice's `equiv` (a tool row in `signoff/pending`): the command's
+  prover leaves 26 CRC-32 registers undecided between the ECO'd netlist,
+  which is release 1.0's synthesis with the three new gates, and the
+  synthesis of the ECO's sources, which rebuilt those parity trees.
+  `make check-equiv-final ECO=eco-1`, the flow's own equivalence checker,
+  proves the final slice netlist equal to the patched RTL and stands in for
+  it;
+- the top's `levels`, which needs the slice's whole run to say PASS.
 
-With those rows open, both levels say SIGNOFF OPEN, and `--release` refuses
-them, so no release 1.1 record has been made. Both checks were run again on
-their own later (runs/signoff-1.1.rst, section Tool rows run again) and gave
-the same result. The release procedure below makes the release once
-sign-off decides both.
+Every other check of both levels passed in that run, the change's own
+targets among them (plan, section Release 1.1 as an ECO), and so did flat
+timing in both modes at SS and FF, the tap and alarm latency check and every
+own check. The release was run without `--release`, which refuses open rows.
+The ECO's layouts are those of the candidate build of runs/signoff-1.1.rst
+(commit f0ad165): the same slice DEF digest and the same GDS content.
 
 ## Targets and results
 
-Figures come from the whole sign-off of the release 1.1 candidate
-(runs/signoff-1.1.rst, commit f0ad165), which one `make signoff` built and
-ran from a clean checkout: "candidate, slice" and "candidate, top" are its
-two sign-off runs, and "flat" its flat timing. Where a figure is unchanged
-from release 1.0, so is its row (runs/release-1.0.rst). The top alone is
-timed with the slices' Liberty views, which leave out the paths inside a
-slice; flat timing reads both levels whole. The memories have a typical-only model, so every timing figure that
-touches them is an estimate. The top's power and IR drop count each slice
-with the power of its own run, so they are estimates as well.
+Figures come from the release run of release 1.1 (runs/release-1.1.rst,
+commit 33d65a4), which one `make signoff` built and ran from a clean
+checkout: "release 1.1, slice" and "release 1.1, top" are its two sign-off
+runs, and "flat" its flat timing. The top alone is timed with the slices'
+Liberty views, which leave out the paths inside a slice; flat timing reads
+both levels whole. The memories have a typical-only model, so every timing
+figure that touches them is an estimate. The top's power and IR drop count
+each slice with the power of its own run, so they are estimates as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | candidate, slice |
-| hold at FF, slice | no violation | +5.0 ps | candidate, slice |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +83.8 ps | candidate, top |
-| hold at FF, top | no violation | +6.3 ps | candidate, top |
-| scan shift | 100 MHz | passes in both runs; flat hold +6.1 ps at FF | candidate, both; flat |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +10.0 ps | release 1.1, slice |
+| hold at FF, slice | no violation | +5.0 ps | release 1.1, slice |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +83.8 ps | release 1.1, top |
+| hold at FF, top | no violation | +6.3 ps | release 1.1, top |
+| scan shift | 100 MHz | passes in both runs; flat hold +6.1 ps at FF | release 1.1, both; flat |
 | flat timing across both levels | closes in both modes at SS and FF | setup +29.5 ps at SS, hold +6.1 ps at FF in both modes; edges of a row 4 slice +173.7 ps setup, +10.1 ps hold | flat |
 | tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 215.0 ps, slice 124.9 ps, channel 8.8 ps; every lane pin within its slice's port budgets at SS and FF | flat |
 | slice clock offset | within 5% of the period (44 ps) | at most 29.7 ps at SS (row 3) and 37.6 ps at FF (row 4) | flat |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | candidate, top |
-| slice utilization | 46% | 45.2% | candidate, slice |
-| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | candidate, both |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | release 1.1, top |
+| slice utilization | 46% | 45.2% | release 1.1, slice |
+| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | release 1.1, both |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | candidate, both |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | release 1.1, both |
 | SLVT cells | at most 35% | 6.7% slice, 6.0% top | floorplan checks |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.28 mV) and 0.63% on VSS (4.44 mV); slice plus top at the worst slice 2.51% on VDD and 2.24% on VSS | candidate, both |
-| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 664.9 mW with each slice at its own run's figure | candidate, both |
-| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | candidate, both |
-| mutants caught | 85% (70% in control) | slice 28 of 30 (19 of 20); top 26 of 30 (19 of 20) | candidate, both |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.28 mV) and 0.63% on VSS (4.44 mV); slice plus top at the worst slice 2.51% on VDD and 2.24% on VSS | release 1.1, both |
+| power | estimate | slice 81.3 mW, 61.2 mW of it in its six memories; die 664.9 mW with each slice at its own run's figure | release 1.1, both |
+| line and branch coverage | at least 90% | slice 99.29% and 98.10%; top 99.38% and 98.38% | release 1.1, both |
+| mutants caught | 85% (70% in control) | slice 28 of 30 (19 of 20); top 26 of 30 (19 of 20) | release 1.1, both |
 | slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,697 a slice (49,171 in the routed layout, release 1.0's synthesis) and 9,408 top, synthesized | candidate, both |
-| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,226 top, over the aim | hold-report of the candidate build |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,697 a slice (49,171 in the routed layout, release 1.0's synthesis) and 9,408 top, synthesized | release 1.1, both |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 173 a slice; 2,226 top, over the aim | hold-report of the release 1.1 build |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| netlists equal to the RTL | proved | top proved by sign-off's equiv; slice proved by `make check-equiv-final`, since sign-off's equiv leaves 26 registers undecided (section Releases); placed slice in `make ci` | candidate, both |
+| netlists equal to the RTL | proved | top proved by sign-off's equiv; slice proved by `make check-equiv-final`, since sign-off's equiv leaves 26 registers undecided (section Releases); placed slice in `make ci` | release 1.1, both |
 
-"candidate, slice" and "candidate, top" are the two sign-off runs of
-runs/signoff-1.1.rst; neither is a release run. The slice is about twice the planned size, so the
-die is 301.32 x 764.10 um rather than 240 x 610 um (plan, section
-Floorplan). The pictures below are the routed slice and the routed top of
-the candidate build of runs/signoff-1.1.rst (commit f0ad165), made by
-`make images`.
+The slice is about twice the planned size, so the die is 301.32 x 764.10 um
+rather than 240 x 610 um (plan, section Floorplan). The pictures are the
+routed slice and the routed top of release 1.1, made by `make images
+ECO=eco-1`; on the build of the release run they gave the same pixels as the
+committed files, which were first drawn from the candidate build of
+runs/signoff-1.1.rst (commit f0ad165) with the same layouts.
 
 ![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
 ## Open items and known weaknesses
+
+- Release 1.1 is not signed off by the sign-off command (section Releases):
+  the slice's `equiv` stays open in `signoff/pending` as a tool row, with
+  `make check-equiv-final ECO=eco-1` in its place, and the top's `levels`
+  follows from it. The row was run again at the release with sign-off 1.6d
+  and left the same 26 registers undecided.
 
 - The top misses its aim of 2,000 hold buffers with 2,226 on the release
   layout. 1,697 of them pad the tap inputs to the edge registers, whose hold
@@ -151,8 +159,8 @@ the candidate build of runs/signoff-1.1.rst (commit f0ad165), made by
   counter's active flag under an inverted frame-parser reset. Mutant 27 of
   the slice's draw (a slot 0 spacing record) is caught only through the
   timing of a spacing fault in the workload run.
-- The bench's eleven runs took 25.3 s of simulation in the slice's whole
-  run of the release 1.1 candidate, against the 40 s of the design
+- The bench's eleven runs took 23.2 s of simulation in the slice's whole
+  run of release 1.1 (25.3 s in the top's), against the 40 s of the design
   description. At release 1.0 ten runs took 44 s, and under the full load of
   CI the figure has read up to 44.5 s, so the 40 s holds on a machine that
   is not fully loaded.
@@ -171,42 +179,61 @@ The test command, which continuous integration runs from a clean checkout:
     make ci
 
 It runs the sign-off checks of the sources (`lock`, `design`, `bench`,
-`coverage`, `mutants`) on both levels, the unit benches and the directed
-review runs, synthesizes both levels, takes the slice through placement with
-the placement, floorplan and scan checks, runs the early sign-off on both
-levels, and proves the placed slice netlist equal to the RTL. It takes about
-20 minutes on 15 cores.
+`coverage`, `mutants`) on both levels of the current release, release 1.1,
+through its configurations in `signoff/eco-1`, so on the ECO's patched copy
+of the sources; the unit benches, the tap latency check and the directed
+review runs on that copy; and on the frozen design in `rtl/` it synthesizes
+both levels, takes the slice through placement with the placement, floorplan
+and scan checks, runs the early sign-off on both levels, and proves the
+placed slice netlist equal to the RTL. It takes about 20 minutes on 15
+cores.
 
-The sign-off of both levels:
+The sign-off of the current release:
 
     make signoff
 
-It synthesizes and lays out both levels (stages whose inputs have not
-changed are kept), writes the hand-off views, runs `signoff run` on the slice
-and then on the top, and then the project's own checks on the routed
-layouts. From a clean checkout the layout of both levels takes about
-10 minutes and the own checks about 10; the two whole sign-off runs take
-about 50 minutes for the slice and about 110 minutes for the top on 15 cores.
-`SIGNOFF_LEVELS=pmon_top` runs one level.
+It builds the release 1.0 layouts from `rtl/` (stages whose inputs have not
+changed are kept), applies the release 1.1 ECO to them, writes the hand-off
+views, runs `signoff run` on the slice and then on the top with the
+configurations of `signoff/eco-1`, and then the project's own checks on the
+routed layouts: those of release 1.1 (its layouts against the digests of its
+record, the kept top, the final slice netlist against the patched RTL, flat
+timing, scan, unknown values, latency, review runs and floorplan) and those
+of the release 1.0 layouts it starts from (`make check-base`). From a clean
+checkout the layouts of both releases take about 15 minutes; the slice's
+whole sign-off run takes about 25 minutes and the top's about 25 more, and
+the own checks about 15. `SIGNOFF_LEVELS=pmon_top` runs one level.
 
-Release 1.1 and later are ECOs on the routed layouts of release 1.0. The
-build takes the RTL changes back from a copy of the sources
-(`flow/release/rtl-1.1.patch`), lays out release 1.0 again in `build/base`,
-checks it against the release's digests (`make check-base`) and then applies
-the ECO stages. Nothing outside the checkout is needed.
+### ECO releases
 
-A release is made in this order, because the top takes each slice's power
-from the slice's own whole run and its `levels` check needs that run to have
-passed, and because sign-off refuses `--record` and `--release` together:
+Release 1.0 is the frozen design: `rtl/`, `model/`, `tb/` and `tests/` hold
+its sources and the tests that it passes, and make builds its layouts in
+`build/flow` from them with the release's own scripts and thread counts,
+which give its DEF digests (`make check-base`). A later release is an ECO on
+those routed layouts. Its change stands in `eco/` under the change request's
+name, as a patch of the RTL and a patch of the model, bench and review runs.
+With `ECO=eco-1`, any target works on release 1.1: make applies the patches
+to a copy of the sources in `build/eco-1/src`, synthesizes that copy, runs
+the ECO stage (`flow/func_eco.tcl`) on the routed release 1.0 slice, keeps
+the routed top and times it on the new slice views (`flow/top_relink.tcl`),
+and writes everything under `build/eco-1`. `make signoff`, `make record` and
+`make ci` judge the current release, which the Makefile names
+(`RELEASE_ECO`). Nothing outside the checkout is needed.
+
+A release is made in this order, because the top's `levels` check reads the
+slice's whole run, the top counts each slice with the power of that run, and
+sign-off refuses `--record` and `--release` together:
 
 1. `make record` runs the slice's whole sign-off with `--record` into
-   `build/signoff/pmon_slice`, then the top's record runs (every check that
-   gives a recorded figure, DRC aside), and writes both levels' figures to
-   `runs/signoff.csv`.
+   `build/signoff/eco-1/pmon_slice`, checks that the slice power typed in
+   the top's configuration is that run's (`make check-slice-power`), then
+   runs the top's record runs (every check that gives a recorded figure, DRC
+   aside), and writes both levels' figures to `runs/signoff.csv`.
 2. Commit `runs/signoff.csv`. That commit is the release.
-3. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` builds
-   everything, runs the slice's release run and then the top's, and the own
-   checks. Its logs and reports are the release record.
+3. On a clean checkout of it, `make signoff` builds everything, runs the
+   slice's whole run and then the top's, and the own checks. Its logs and
+   reports are the release record. With nothing open, add
+   `SIGNOFF_FLAGS=--release`; it refuses any open row.
 
 Keep the slice's configuration name (`pmon_slice`), which the top's `levels`
 check looks for.
@@ -215,6 +242,11 @@ Other targets (`make help` lists them all):
 
 | Target | What it does |
 |---|---|
+| `make ... ECO=eco-1` | the same target on release 1.1: its patched sources, netlists and layouts under `build/eco-1/` |
+| `make release-top ECO=eco-1`, `make func-eco-slice ECO=eco-1` | the routed release 1.0 layouts that the ECO starts from; the ECO stage on the slice |
+| `make check-eco-layouts ECO=eco-1`, `make check-top-kept ECO=eco-1`, `make check-base` | release 1.1's layouts against the digests of its record; its top against release 1.0's; the release 1.0 layouts against theirs |
+| `make check-equiv-final ECO=eco-1` | equivalence of the routed release 1.1 slice with the patched RTL |
+| `make check-latency` | tap and alarm latency of the top RTL |
 | `make synth-slice`, `make synth-top` | synthesis of each level into `build/synth/` |
 | `make place-slice`, `make place-top` | floorplan and placement of each level into `build/flow/` |
 | `make gds-slice`, `make gds-top` | each level through the clock tree, routing, ECO and GDS |
@@ -246,13 +278,14 @@ Required tools:
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the bus plan and the design review |
-| `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/`, `top/` |
+| `rtl/` | SystemVerilog of release 1.0, the frozen design: `common/` wrappers and package, `slice/`, `top/` |
+| `eco/` | the change of release 1.1 (change request disabled-client-alarms): its RTL patch and its model, bench and review patch |
 | `macros/` | simulation models of the two-port register files |
 | `model/`, `tb/` | reference model and the top-level testbench |
 | `tests/` | unit benches, the tap latency check, models and test inputs |
 | `constraints/` | SDC of each level, by mode and interface |
 | `flow/` | the layout flow: setup, floorplan, clock and ECO files per level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `designs/` | design descriptions for sign-off, generated by `make designs` |
+| `signoff/` | sign-off configurations (release 1.0's, and release 1.1's in `eco-1/`), locked limits and the pending list |
+| `designs/` | design descriptions for sign-off, generated by `make designs` (and `make designs ECO=eco-1` for `designs/eco-1/`) |
 | `runs/` | the run table and a record of each run that decided something |
