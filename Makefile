@@ -101,6 +101,7 @@ help:
 	@echo "ECO=NAME target  any target on the ECO NAME: its patched sources, netlists and layouts under build/NAME"
 	@echo "release-top      (with ECO) the routed release 1.0 layouts that the ECO starts from"
 	@echo "func-eco-slice   (with ECO) the ECO stage on the routed release 1.0 slice"
+	@echo "eco-netlist-slice  (with ECO) the slice's netlist of record: release 1.0's synthesis with the ECO's patch"
 	@echo "check-top-kept   (with ECO) the ECO's top DEF against release 1.0's digest"
 	@echo "check-eco-layouts  (with ECO) the ECO's layouts against the digests of its release record"
 	@echo "check-equiv-final  prove the routed slice netlist equal to the RTL"
@@ -240,12 +241,12 @@ SIGNOFF_CONFIG_DIR := signoff$(if $(ECO),/$(ECO))
 SIGNOFF_OUT := build/signoff$(if $(ECO),/$(ECO))
 SIGNOFF_LOGS := build/signoff-logs$(if $(ECO),/$(ECO))
 # own checks of what the release ships, and of the release 1.0 layouts
-SIGNOFF_OWN_CHECKS := $(if $(ECO),check-top-kept check-eco-layouts check-eco-layouts-test check-slice-power check-slice-power-test) \
+SIGNOFF_OWN_CHECKS := $(if $(ECO),check-top-kept check-eco-layouts check-eco-layouts-test eco-netlist-test) \
   check-equiv-final equiv-slice-fault check-units check-latency check-latency-test check-review check-review-test \
   flat-timing flat-timing-test check-scan check-scan-test check-xprop check-xprop-test check-floorplan-slice check-floorplan-top
 SIGNOFF_RELEASE_CHECKS := check-base check-base-test check-floorplan-test check-floorplan-top-test
 
-.PHONY: eco-sources check-slice-power check-slice-power-test
+.PHONY: eco-sources
 
 # the ECO's patched sources (written while make reads this file)
 eco-sources:
@@ -260,7 +261,7 @@ ifneq ($(RELEASE_DELEGATE),)
 else
 	mkdir -p $(SIGNOFF_LOGS)
 	$(if $(ECO),$(MAKE) --no-print-directory release-top)
-	$(MAKE) --no-print-directory synth-slice $(if $(ECO),,synth-top)
+	$(MAKE) --no-print-directory synth-slice $(if $(ECO),eco-netlist-slice,synth-top)
 	$(MAKE) --no-print-directory handoff hold-report
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -284,35 +285,16 @@ else
 endif
 
 # Equivalence of the routed slice with the RTL
-# After the release 1.1 ECO the sign-off's own equivalence check leaves the
-# CRC-32 registers undecided against the ECO's synthesis, so this proof of
-# the final netlist against the ECO's RTL stands in for it.
+# The flow's own proof of the final netlist against the RTL (with ECO, the
+# patched RTL). Sign-off's rtl check compares the same pair but leaves the
+# CRC-32 registers to random runs; this proof decides every register.
 check-equiv-final: $(SLICE_OUT)/final.odb
 	$(MAKE) --no-print-directory equiv-slice NETLIST=$(SLICE_OUT)/final.v
 
-# The top's sign-off counts each slice with the power typed in its ECO
-# configuration, since the slice's run says OPEN. That figure must be the
-# power of the slice's whole run of the same build.
-SLICE_POWER_REPORT := $(SIGNOFF_OUT)/pmon_slice/report.json
-
-check-slice-power:
-	@test -n "$(ECO)" || { echo "check-slice-power: no ECO is named"; exit 1; }
-	python3 scripts/slice_power.py $(SLICE_POWER_REPORT) $(SIGNOFF_CONFIG_DIR)/pmon_top.toml
-
-# The check must fail on a top configuration that types another figure
-check-slice-power-test:
-	@test -n "$(ECO)" || { echo "check-slice-power-test: no ECO is named"; exit 1; }
-	@mkdir -p $(SIGNOFF_LOGS)
-	sed 's/^macro_mw\.pmon_slice = \([0-9.]*\)$$/macro_mw.pmon_slice = 1\1/' $(SIGNOFF_CONFIG_DIR)/pmon_top.toml > $(SIGNOFF_LOGS)/bad_power.toml
-	@! cmp -s $(SIGNOFF_CONFIG_DIR)/pmon_top.toml $(SIGNOFF_LOGS)/bad_power.toml || { echo "check-slice-power-test: no figure was changed"; exit 1; }
-	@if python3 scripts/slice_power.py $(SLICE_POWER_REPORT) $(SIGNOFF_LOGS)/bad_power.toml; then \
-	  echo "check-slice-power-test: the check passed a changed figure"; exit 1; fi
-	@echo "check-slice-power-test: the check failed the changed figure"
-
 # Figures of a release
 # The slice's whole run comes first and writes its report where the top's
-# run reads it: the top's levels check needs that report, and the power
-# typed for each slice must be its figure. The top's figures then come from
+# run reads it: the top's levels check needs that report, and the top takes
+# each slice's power from it. The top's figures then come from
 # runs of the checks that give them, DRC aside. Commit runs/signoff.csv and
 # run make signoff on a clean checkout of that commit (README, Releases).
 RECORD_TOP_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
@@ -323,12 +305,11 @@ ifneq ($(RELEASE_DELEGATE),)
 else
 	mkdir -p $(SIGNOFF_LOGS)
 	$(if $(ECO),$(MAKE) --no-print-directory release-top)
-	$(MAKE) --no-print-directory synth-slice $(if $(ECO),,synth-top)
+	$(MAKE) --no-print-directory synth-slice $(if $(ECO),eco-netlist-slice,synth-top)
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG_DIR)/pmon_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/pmon_slice \
 	  > $(SIGNOFF_LOGS)/record-pmon_slice.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/record-pmon_slice.log; exit 1; }
 	@tail -3 $(SIGNOFF_LOGS)/record-pmon_slice.log
-	$(if $(ECO),$(MAKE) --no-print-directory check-slice-power)
 	signoff run $(SIGNOFF_CONFIG_DIR)/pmon_top.toml -j $(SIGNOFF_THREADS) --record --only $(RECORD_TOP_CHECKS) \
 	  --out build/signoff-record$(if $(ECO),/$(ECO))/pmon_top > $(SIGNOFF_LOGS)/record-pmon_top.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/record-pmon_top.log; exit 1; }
 	@tail -3 $(SIGNOFF_LOGS)/record-pmon_top.log

@@ -373,11 +373,57 @@ Form
   timed on the new slice views (``flow/top_relink.tcl``), the finish stages,
   views and checks, all under ``build/eco-1``.
 - ``signoff/eco-1`` holds the release 1.1 configurations. Each includes its
-  level's limits. The slice's compares the ECO layout with the routed
-  release 1.0 slice (``[frozen]``) and carries the change's own targets
-  below. The top's reads the ECO slice's views and whole-run report, and has
+  level's limits. The slice's names the ECO's netlist of record (below) as
+  its synthesized netlist, compares the ECO layout with the routed release
+  1.0 slice (``[frozen]``) and carries the change's own targets below. The top's reads the ECO slice's views and whole-run report, and has
   no ``[frozen]`` table, since its layout does not change; ``make
   check-top-kept`` checks that its DEF is release 1.0's.
+
+Netlist of record
+~~~~~~~~~~~~~~~~~
+
+The ECO layout is not built from a synthesis of the patched sources: it is
+release 1.0's routed slice, built from release 1.0's synthesized netlist,
+with the ECO's patch. The netlist of record of an ECO is therefore the
+frozen synthesis with the ECO's patch, and this holds for every later ECO
+too. ``make eco-netlist-slice ECO=eco-1`` writes it to
+``build/eco-1/synth/pmon_slice/eco.v`` with ``flow/eco_netlist.py``, from
+the same patch that the ECO stage applies to the layout:
+
+- the three AO21 gates of the patch (``eco_cell0`` to ``eco_cell2``) are
+  added, the three alarm flops' data inputs reconnected to them, and the
+  two gates that then drive nothing (``_074429_``, ``_074431_``) removed;
+  the script fails unless the ECO stage's log places the same number of
+  patch cells and removes the same cells (``make eco-netlist-test`` shows it
+  failing on a log that removes another cell);
+- each input of a new gate takes the net that the layout connected, followed
+  back through the buffers and inverters that the layout added to the output
+  of a cell that the synthesis has under the same name. Where that path
+  holds an odd number of inverters, the netlist keeps a copy of the routed
+  inverter next to that output, under its routed name: ``rebuffer3014``
+  (the inverse of the synchronized reset term ``_013680_``, read by all
+  three new gates) and ``rebuffer7210`` (the inverse of ``_010970_``, read
+  by bit 2's). The netlist of record thus has five cells more and two fewer
+  than release 1.0's synthesis, the layout three more and two fewer.
+
+The patch names each net that a new gate reads by every routed net with the
+same random-pattern signature, and such signatures are no proof: the list
+for the inverted reset term also holds ``_015004_``, which differs from it
+only when bits 4 to 9 of the interval's guard count and more are all one at
+once, which none of the 256 random patterns hit. A first netlist of record that took nets by
+signature alone read ``_015004_`` there, and sign-off's ``equiv`` found the
+three alarm registers different from the layout. The layout had connected
+the right nets, which ``rtl`` and ``make check-equiv-final`` prove, so the
+script now takes the layout's nets. The synthesis of the patched sources
+only serves to draw the patch from.
+
+With this reference, each check of the slice's release configuration proves
+one link: ``rtl`` the final netlist against the patched RTL, ``equiv`` the
+final netlist against the netlist of record, ``gatesim`` the bench on both
+netlists, and ``size`` counts the cells of the netlist of record. ``rtl``
+leaves 44 compare points of the CRC-32 register ``data_part_q`` to random
+runs; ``make check-equiv-final ECO=eco-1``, the flow's own equivalence
+proof of the final netlist against the patched RTL, decides them all.
 
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~

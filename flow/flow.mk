@@ -42,7 +42,7 @@ top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2
   cts-top global-route-top route-top eco-top finish-top gds-top views-top \
   cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
-  picture-slice picture-top func-eco-slice func-eco-top FORCE
+  picture-slice picture-top func-eco-slice func-eco-top eco-netlist-slice eco-netlist-test FORCE
 FORCE:
 
 # ECO releases
@@ -71,7 +71,8 @@ release-top: release-slice
 	$(RELEASE_MAKE) synth-top
 	$(RELEASE_MAKE) finish-top
 
-$(RELEASE_FLOW)/pmon_slice/final.def $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_slice/final.v: release-slice
+$(RELEASE_FLOW)/pmon_slice/final.def $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_slice/final.v \
+  $(RELEASE_SYNTH)/pmon_slice/synth.v: release-slice
 $(RELEASE_FLOW)/pmon_top/final.def $(RELEASE_FLOW)/pmon_top/final.odb $(RELEASE_SYNTH)/pmon_top/synth.v: release-top
 $(RELEASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib: FORCE
 	$(RELEASE_MAKE) $@
@@ -169,9 +170,43 @@ $(SLICE_OUT)/9_func_eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(RELEASE_FLOW)/pm
 $(SLICE_OUT)/9_func_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(SLICE_OUT)/9_func_eco.odb: $(SLICE_OUT)/9_func_eco.sum
 	$(call slice_run,flow/func_eco.tcl,9_func_eco,FLOW_ECO_START=$(RELEASE_FLOW)/pmon_slice/final.odb FLOW_ECO_PATCH=$(SLICE_OUT)/eco_patch.tcl)
+
+# The slice's netlist of record: the release 1.0 synthesis that the routed
+# slice was built from, with the same patch that the ECO stage applies to
+# the layout, each new pin on the net that the layout connected. The stage's
+# log must place and remove the same cells. The ECO's synthesis above serves
+# only to draw the patch from.
+SLICE_RECORD_NETLIST := $(SYNTH_DIR)/pmon_slice/eco.v
+$(SYNTH_DIR)/pmon_slice/eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(SLICE_OUT)/final.odb $(RELEASE_SYNTH)/pmon_slice/synth.v
+	@$(call flow_sum,flow/eco_netlist.py flow/eco_patch.py $(SLICE_OUT)/eco_patch.tcl $(SLICE_OUT)/9_func_eco.log \
+	  $(SLICE_OUT)/final.v $(RELEASE_SYNTH)/pmon_slice/synth.v)
+$(SLICE_RECORD_NETLIST): $(SYNTH_DIR)/pmon_slice/eco.sum
+	@echo "flow: pmon_slice netlist of record"
+	python3 flow/eco_netlist.py --synth $(RELEASE_SYNTH)/pmon_slice/synth.v --routed $(SLICE_OUT)/final.v \
+	  --patch $(SLICE_OUT)/eco_patch.tcl --lib $(ECO_LIBS) --change "$(ECO_CHANGES)" \
+	  --layout-log $(SLICE_OUT)/9_func_eco.log --out $@ > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
+	@grep "^eco_netlist:" $(@D)/eco.log
+
+# The netlist must fail on an ECO stage log that removes other cells
+eco-netlist-test: $(SLICE_RECORD_NETLIST)
+	@mkdir -p $(SLICE_OUT)/eco_netlist_bad
+	sed 's/^\(func_eco: removed [0-9]* cells that drive nothing: {\)_/\1X_/' $(SLICE_OUT)/9_func_eco.log \
+	  > $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log
+	@! cmp -s $(SLICE_OUT)/9_func_eco.log $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log || \
+	  { echo "eco-netlist-test: no removed cell was renamed in the log"; exit 1; }
+	@if python3 flow/eco_netlist.py --synth $(RELEASE_SYNTH)/pmon_slice/synth.v --routed $(SLICE_OUT)/final.v \
+	  --patch $(SLICE_OUT)/eco_patch.tcl --lib $(ECO_LIBS) --change "$(ECO_CHANGES)" \
+	  --layout-log $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log --out $(SLICE_OUT)/eco_netlist_bad/eco.v \
+	  > $(SLICE_OUT)/eco_netlist_bad/eco.log 2>&1; then \
+	  echo "eco-netlist-test: the netlist was written against a log that removes other cells"; exit 1; fi
+	@grep "FAIL the ECO stage removed" $(SLICE_OUT)/eco_netlist_bad/eco.log || \
+	  { echo "eco-netlist-test: the script stopped for another reason"; tail -3 $(SLICE_OUT)/eco_netlist_bad/eco.log; exit 1; }
+	@echo "eco-netlist-test: the script refused the log that removes other cells"
 endif
 
 func-eco-slice: $(SLICE_OUT)/9_func_eco.odb
+eco-netlist-slice: $(if $(ECO),$(SLICE_RECORD_NETLIST))
+	@test -n "$(ECO)" || { echo "eco-netlist-slice: no ECO is named"; exit 1; }
 
 # Slice stages
 $(SLICE_OUT)/1_floorplan.sum: FORCE

@@ -1,13 +1,16 @@
 # Release 1.1: the slice after the ECO of change request disabled-client-alarms
 # (alarms of a disabled client read clear) on the routed release 1.0 slice.
-# The design and the bench are the ECO's patched copy of the sources, the
-# netlist is the synthesis of that copy, and the layout is the ECO stage's
-# (Makefile, section ECO releases). The limits are the slice's.
+# The design and the bench are the ECO's patched copy of the sources, and the
+# layout is the ECO stage's (Makefile, section ECO releases). The netlist is
+# the ECO's netlist of record: the release 1.0 synthesis that the routed
+# slice was built from, with the patch that the ECO stage applies to the
+# layout (flow/eco_netlist.py). The synthesis of the patched copy only gives
+# the patch. The limits are the slice's.
 include = "signoff/pmon_slice.limits.toml"
 design = "designs/eco-1/pmon_slice.json"
 
 [files]
-synth = "build/eco-1/synth/pmon_slice/synth.v"
+synth = "build/eco-1/synth/pmon_slice/eco.v"
 def = "build/eco-1/flow/pmon_slice/final.def"
 gds = "build/eco-1/flow/pmon_slice/final.gds"
 

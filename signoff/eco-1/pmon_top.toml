@@ -33,13 +33,6 @@ gds = "$slice_out/final.gds"
 lib = { slow = "$slice_views/pmon_slice_SS.lib", typical = "$slice_views/pmon_slice_TT.lib", fast = "$slice_views/pmon_slice_FF.lib" }
 report = "build/signoff/eco-1/pmon_slice/report.json"
 
-# The ECO slice's whole run says OPEN while its equivalence row stands
-# (signoff/pending), and the top then takes no power from that run. Each
-# slice counts with the power that the slice's whole run of the same build
-# gives (make record writes both).
-[power]
-macro_mw.pmon_slice = 81.343
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
