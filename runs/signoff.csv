@@ -10,7 +10,7 @@ pmon_slice,max_delays_ns,0.889
 pmon_slice,period_ns,0.889
 pmon_slice,power_mw,81.3432
 pmon_slice,setup_slack_ns,0.010027
-pmon_slice,synth_cells,49697
+pmon_slice,synth_cells,49174
 pmon_slice,timed_endpoints,50560
 pmon_slice,wire_length_um,428019
 pmon_top,bench_slice_gbps,148.55
@@ -22,7 +22,7 @@ pmon_top,exceptions,12
 pmon_top,hold_slack_ns,0.006263
 pmon_top,max_delays_ns,13.389
 pmon_top,period_ns,0.889
-pmon_top,power_mw,664.937
+pmon_top,power_mw,664.938
 pmon_top,setup_slack_ns,0.083793
 pmon_top,synth_cells,9408
 pmon_top,timed_endpoints,22896
