@@ -331,12 +331,14 @@ carries, and the run that covers it.
      - ``make record`` runs the slice's whole sign-off with ``--record``
        into the folder that the top reads before the top's record runs;
        the figures are committed and ``make signoff`` runs on a clean
-       checkout of that commit, the slice first. The top takes each slice
-       at the power typed in its release 1.1 configuration
-       (``power.macro_mw``), and ``make check-slice-power`` requires that
-       figure to be the one of the slice's whole run of the same build.
-     - the release procedure in the README, ``make record`` and ``make
-       check-slice-power``, run for release 1.1 (runs/release-1.1.rst)
+       checkout of that commit, the slice first. In release 1.1, whose
+       slice run said OPEN, the top took each slice at the power typed in
+       its configuration (``power.macro_mw``), which a check of the project
+       held to the slice run's figure. From release 1.1.1 the slice's run
+       passes and the top takes the power from it again, as in release 1.0.
+     - the release procedure in the README and ``make record``, run for
+       release 1.1 (runs/release-1.1.rst) and release 1.1.1
+       (runs/release-1.1.1.rst)
    * - R11.1
      - The row 4 slice answers a ``CTRL`` write in W+3 while the masked
        alarm reaches the pin only in W+4 or W+5, so the stated order of

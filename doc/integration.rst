@@ -13,13 +13,16 @@ The Escanaba-PMON interface gives the behaviour at each port and register,
 and the Escanaba-PMON plan the structure behind it.
 
 These notes hand over release 1.0 and release 1.1, which changes the slice
-by an ECO (section Changes in release 1.1). Release 1.1 is not signed off by
-the sign-off command: one check of the slice stays open as a limit of the
-command's prover, with the project's own proof in its place (section Open
-items). Each measured figure below names its run. The figures of release 1.0
-come from the layouts that ``make signoff`` built from a clean checkout of
-commit 579857e (run record release-1.0); those of release 1.1 from a clean
-checkout of its release commit, 33d65a4 (run record release-1.1).
+by an ECO (section Changes in release 1.1), and release 1.1.1, which hands
+over the same views as release 1.1 and is signed off by the sign-off
+command on both levels (section Changes in release 1.1.1). Release 1.1 was
+not: one check of the slice stayed open as a limit of the command's prover
+against the reference netlist it was given. Each measured figure below
+names its run. The figures of release 1.0 come from the layouts that ``make
+signoff`` built from a clean checkout of commit 579857e (run record
+release-1.0); those of release 1.1 from a clean checkout of its release
+commit, 33d65a4 (run record release-1.1), and those of release 1.1.1 from a
+clean checkout of its release commit, 1f911a3 (run record release-1.1.1).
 
 Outline and pins
 ----------------
@@ -462,6 +465,51 @@ views that ``make handoff`` wrote from the release 1.0 layouts of that
 second build. The views marked no are identical in content; the others
 differ as the table says.
 
+Changes in release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1.1 (commit 1f911a3) hands over the same views as release 1.1 and
+changes no layout. It changes the netlist that the sign-off command proves
+the ECO slice against: the ECO's netlist of record, release 1.0's
+synthesized slice with the ECO's patch, in place of a fresh synthesis of
+the patched sources (Escanaba-PMON plan, section Release 1.1 as an ECO).
+With it, the sign-off command says SIGNOFF PASS on both levels with
+``--release`` (run record release-1.1.1).
+
+Compared by content with the views of release 1.1's release build (the GDS
+files with their dates set to zero, the SPEF files without their date line,
+the others byte for byte), all 22 views of the release 1.1.1 release build
+are identical: ``pmon_slice.gds``, ``pmon_slice.lef``, ``pmon_slice.v``,
+``pmon_slice.sdc``, ``pmon_slice_budgets.sdc``, the slice's three Liberty and
+three SPEF files, ``pmon_top.gds``, ``pmon_top.lef``, ``pmon_top.v``,
+``pmon_top.sdc``, the top's three Liberty and three SPEF files, and the bus
+plan. The release run of release 1.1.1 (run record release-1.1.1, commit
+1f911a3) wrote these ``SUMS``; against release 1.1's above, only the two GDS
+and six SPEF checksums differ, by the date of writing::
+
+  c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
+  77136e1f55f08f61b7ceb0caa79c10f6  ./pmon_slice/pmon_slice.gds
+  481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
+  09aa4031e9a401ed7c4077836b8cb2f7  ./pmon_slice/pmon_slice.sdc
+  11b50d05fdb0bd49b7ed1474388c1717  ./pmon_slice/pmon_slice.v
+  b9acb63ea016f316d4800639ab9bc77a  ./pmon_slice/pmon_slice_FF.lib
+  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_FF.spef
+  fd6c67f7c0541db5bc7555504073b31f  ./pmon_slice/pmon_slice_SS.lib
+  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_SS.spef
+  8109373b196d2abe4b9f0fa3d7a233b7  ./pmon_slice/pmon_slice_TT.lib
+  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_TT.spef
+  d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
+  f60c726a5c1dd2f127b3e7744a2ae33d  ./pmon_top/pmon_top.gds
+  cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
+  adead75702794fc0d659b8efcb27de18  ./pmon_top/pmon_top.sdc
+  b50a8207afa8982d322149579499ddce  ./pmon_top/pmon_top.v
+  64bd524ff03aa63ae767778628ad9b2b  ./pmon_top/pmon_top_FF.lib
+  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_FF.spef
+  0882a2987212289cf9a970cc2abadf27  ./pmon_top/pmon_top_SS.lib
+  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_SS.spef
+  7c9b6bcdba763b6a2b758e6874059da5  ./pmon_top/pmon_top_TT.lib
+  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_TT.spef
+
 Spare cells for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -492,9 +540,10 @@ end of the south-edge register rows is enough there.
 What was checked
 ----------------
 
-Release 1.0 rests on the first runs below (run record release-1.0) and
-release 1.1 on the last (run record release-1.1), each on the layouts that
-``make signoff`` built from a clean checkout of the release.
+Release 1.0 rests on the first runs below (run record release-1.0),
+release 1.1 on the next (run record release-1.1) and release 1.1.1 on the
+last (run record release-1.1.1), each on the layouts that ``make signoff``
+built from a clean checkout of the release.
 
 ====================================== =============== ==========================================
 Check                                  Run             Result
@@ -525,6 +574,17 @@ tap and alarm latency of release 1.1   release-1.1     taps 3 cycles, alarms wit
 release 1.1 layouts                    release-1.1     the slice DEF and both GDS files as in the
                                                        candidate build, the top DEF release
                                                        1.0's
+whole sign-off of release 1.1.1        release-1.1.1   SIGNOFF PASS with ``--release`` on both
+                                                       levels, 30 checks each; the slice's equiv
+                                                       against the ECO's netlist of record
+routed 1.1.1 slice equal to the RTL    release-1.1.1   sign-off's rtl passes, with 44 CRC-32
+                                                       compare points on random runs; the flow's
+                                                       equivalence checker proves every register
+                                                       (``make check-equiv-final ECO=eco-1``)
+flat timing of release 1.1.1           release-1.1.1   Setup +29.5 ps at SS, hold +6.1 ps at FF,
+                                                       no tap lane pin outside its budgets.
+release 1.1.1 layouts and views        release-1.1.1   release 1.1's layouts (digests) and views
+                                                       (content)
 ====================================== =============== ==========================================
 
 The following were not checked:
@@ -544,14 +604,12 @@ The following were not checked:
 Open items
 ----------
 
-- Release 1.1 is not signed off by the sign-off command. Its release run
-  left one check open, which ``signoff/pending`` lists as a limit of the
-  command's prover: the slice's equivalence check cannot settle 26 CRC-32
-  registers between the ECO'd netlist and the synthesis of the ECO's
-  sources. The flow's equivalence checker proves the routed slice equal to
-  the RTL in its place (``make check-equiv-final ECO=eco-1``). The top's
-  levels check, which needs the slice's run to pass, stays open with it.
-  Every other check of both levels passed (runs/release-1.1.rst).
+- Release 1.1 was not signed off by the sign-off command: the slice's
+  equivalence check could not settle 26 CRC-32 registers between the final
+  netlist and a fresh synthesis of the ECO's sources (runs/release-1.1.rst).
+  Release 1.1.1 hands over the same views and is signed off on both levels
+  (runs/release-1.1.1.rst), with the slice proved against the ECO's netlist
+  of record; use release 1.1.1.
 
 - The top carries 2,226 hold buffers against an aim of 2,000. Most pad the
   tap inputs to the south-edge registers, and none of them costs a budget.

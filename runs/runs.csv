@@ -62,3 +62,10 @@ release-1.1-slice,2026-12-21,33d65a4,pmon_slice,release run of release 1.1 (make
 release-1.1-top,2026-12-21,33d65a4,pmon_top,release run of release 1.1 (make signoff; SIGNOFF OPEN: levels),83.8,0.0,6.3,0,0,2572,83.6
 release-1.1-flat,2026-12-21,33d65a4,pmon_top,flat timing of release 1.1 (make flat-timing; both modes at SS and FF),29.5,0.0,6.1,not run,not run,not run,not run
 release-1.0-rebuild,2026-12-21,3b2aa0d,both,release 1.0 layouts rebuilt from their commit (DEF digests of the release),not run,not run,not run,not run,not run,not run,not run
+record-netlist-1,2026-12-22,3c96d10 (netlist script uncommitted: nets taken by random signature),pmon_slice,equiv and rtl against a first netlist of record (--only; equiv FAIL: alarm_out[0] to [2] differ),not run,not run,not run,not run,not run,not run,not run
+record-netlist-2,2026-12-22,d56a660 (run on the same files before the commit),pmon_slice,equiv and rtl against the netlist of record (--only; SIGNOFF PARTIAL: equiv and rtl pass),not run,not run,not run,not run,not run,not run,not run
+record-1.1.1-slice,2026-12-22,f8c2050,pmon_slice,whole sign-off with --record (make record; SIGNOFF PASS),10.0,0.0,5.0,0,0,8844,45.2
+record-1.1.1-top,2026-12-22,f8c2050,pmon_top,record runs (--only; SIGNOFF PARTIAL),83.8,0.0,6.3,not read,not run,2572,83.6
+release-1.1.1-slice,2026-12-22,1f911a3,pmon_slice,release run of release 1.1.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),10.0,0.0,5.0,0,0,8844,45.2
+release-1.1.1-top,2026-12-22,1f911a3,pmon_top,release run of release 1.1.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),83.8,0.0,6.3,0,0,2572,83.6
+release-1.1.1-flat,2026-12-22,1f911a3,pmon_top,flat timing of release 1.1.1 (make flat-timing; both modes at SS and FF),29.5,0.0,6.1,not run,not run,not run,not run
