@@ -168,3 +168,10 @@ applies to a copy in ``build/eco-1/src``. The ECO stage, its patch and the
 top's relink are the same scripts, and they gave the same layouts: the ECO
 slice's DEF and both GDS files have the digests of this run's build
 (``make check-eco-layouts ECO=eco-1``; runs/release-1.1.rst).
+
+Release 1.1.1 keeps these layouts and names the ECO's netlist of record,
+release 1.0's synthesis with this run's patch, as the slice's reference
+netlist in sign-off (plan, section Netlist of record; runs/release-1.1.1.rst).
+Against it the sign-off command's ``equiv`` passes. Of the patch's copy
+lists, the one for the inverted reset term holds a net of another function;
+the stage connected the right copies here, as the equivalence proofs show.

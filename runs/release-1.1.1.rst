@@ -272,6 +272,19 @@ the raw checksums differ only for the two GDS and six SPEF files, which carry
 the date of writing. The integration notes, section Changes in release
 1.1.1, list the ``SUMS`` of this build.
 
+Releases 1.0 and 1.1 from their commits
+---------------------------------------
+
+After the release run, on the same day, a clean clone of commit 3b2aa0d
+(release 1.0), with an empty build folder, ran its own ``make synth-slice
+synth-top`` and ``make gds-slice gds-top``: both routed DEF files came out
+with release 1.0's digests (0dbc25bc... for the slice, c165d703... for the
+top). A clean clone of commit 33d65a4 (release 1.1) ran ``make
+check-eco-layouts ECO=eco-1``, which built the release 1.0 layouts and the
+ECO on them and passed: the ECO slice's DEF and GDS and the top's DEF and
+GDS have release 1.1's digests. In the release run above, the head's
+``check-base`` and ``check-eco-layouts`` passed as well.
+
 Wall time
 ---------
 

@@ -69,3 +69,5 @@ record-1.1.1-top,2026-12-22,f8c2050,pmon_top,record runs (--only; SIGNOFF PARTIA
 release-1.1.1-slice,2026-12-22,1f911a3,pmon_slice,release run of release 1.1.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),10.0,0.0,5.0,0,0,8844,45.2
 release-1.1.1-top,2026-12-22,1f911a3,pmon_top,release run of release 1.1.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),83.8,0.0,6.3,0,0,2572,83.6
 release-1.1.1-flat,2026-12-22,1f911a3,pmon_top,flat timing of release 1.1.1 (make flat-timing; both modes at SS and FF),29.5,0.0,6.1,not run,not run,not run,not run
+release-1.0-rebuild-2,2026-12-22,3b2aa0d,both,release 1.0 layouts rebuilt from their commit (DEF digests of the release),not run,not run,not run,not run,not run,not run,not run
+release-1.1-rebuild,2026-12-22,33d65a4,both,release 1.1 layouts rebuilt from their commit (make check-eco-layouts ECO=eco-1: PASS),not run,not run,not run,not run,not run,not run,not run
