@@ -5,51 +5,10 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 
-# ECO releases
-# The sources in rtl/, model/, tb/ and tests/ are those of release 1.0, the
-# frozen design, whose layouts the flow builds in build/flow. A later release
-# is an ECO on those routed layouts: each change stands in eco/ as a patch of
-# the RTL and a patch of the model, bench and review runs, named after its
-# change request. With ECO set, make works on that ECO instead: it applies
-# the patches to a copy of the sources in build/$(ECO)/src, and synthesis,
-# layout, checks and sign-off then read that copy and write under
-# build/$(ECO). The ECO's layouts start from the routed release 1.0
-# layouts in build/flow, which it builds first if they are missing.
-# RELEASE_ECO is the current release: make signoff and make ci judge it.
-ECO ?=
-RELEASE_ECO := eco-1
-ECO_CHANGES.eco-1 := disabled-client-alarms
-ECO_RELEASE.eco-1 := 1.1
-RELEASE_FLOW := build/flow
-RELEASE_SYNTH := build/synth
-
-ifeq ($(ECO),)
+# sources and build folders
 SRC_ROOT :=
 RTL_DIR := rtl
 SYNTH_DIR := build/synth
-else
-ECO_CHANGES := $(ECO_CHANGES.$(ECO))
-$(if $(ECO_CHANGES),,$(error eco: $(ECO) names no change))
-ECO_DIR := build/$(ECO)
-SRC_ROOT := $(ECO_DIR)/src/
-RTL_DIR := $(SRC_ROOT)rtl
-SYNTH_DIR := $(ECO_DIR)/synth
-FLOW_BUILD := $(ECO_DIR)/flow
-HANDOFF_DIR := $(ECO_DIR)/handoff
-CHECKS_OUT := $(ECO_DIR)/checks
-UNITS_OUT := $(ECO_DIR)/units
-REVIEW_OUT := $(ECO_DIR)/review
-FLAT_OUT := $(ECO_DIR)/flat
-EQUIV_ROOT := $(ECO_DIR)/equiv
-# the ECO keeps the routed top, whose netlist is the release's synthesis
-TOP_NETLIST := $(RELEASE_SYNTH)/pmon_top/synth.v
-# the copy is brought up to date once, by the first make that reads it
-ifneq ($(ECO_SOURCES_READY),$(ECO))
-ECO_SOURCES := $(shell scripts/eco_sources.sh $(ECO_DIR)/src $(ECO_CHANGES) >&2 && echo done)
-$(if $(ECO_SOURCES),,$(error eco: the sources of $(ECO) could not be written))
-export ECO_SOURCES_READY := $(ECO)
-endif
-endif
 
 # sources in compile order
 RTL_COMMON := $(RTL_DIR)/common/pmon_pkg.sv $(filter-out $(RTL_DIR)/common/pmon_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv)))
@@ -83,7 +42,7 @@ help:
 	@echo "equiv-slice      prove NETLIST (default $(SLICE_SYNTH)) equal to the slice RTL"
 	@echo "equiv-slice-fault  show that equivalence refuses a netlist with one gate changed"
 	@echo "check-designs    check that designs/*.json match the source folders"
-	@echo "check-function   sign-off lock, design and bench checks of both levels of the current release"
+	@echo "check-function   sign-off lock, design and bench checks of both levels"
 	@echo "early-slice      early sign-off of the slice constraints"
 	@echo "early-top        early sign-off of the top constraints"
 	@echo "check-scan       scan shift through every chain of the placed slice and top"
@@ -95,15 +54,8 @@ help:
 	@echo "images           the README's layout pictures of the routed slice and top"
 	@echo "handoff          hand-off views of both routed levels in $(HANDOFF_DIR)"
 	@echo "hold-report      hold buffers of both routed levels, by the ends they pad"
-	@echo "signoff          the current release (ECO $(RELEASE_ECO)) from synthesis to GDS, the sign-off command and the own checks"
-	@echo "record           the figures of the current release: the slice's whole sign-off and the top's figures, into runs/signoff.csv"
-	@echo "check-base       the release 1.0 layouts built from rtl/ against their digests"
-	@echo "ECO=NAME target  any target on the ECO NAME: its patched sources, netlists and layouts under build/NAME"
-	@echo "release-top      (with ECO) the routed release 1.0 layouts that the ECO starts from"
-	@echo "func-eco-slice   (with ECO) the ECO stage on the routed release 1.0 slice"
-	@echo "eco-netlist-slice  (with ECO) the slice's netlist of record: release 1.0's synthesis with the ECO's patch"
-	@echo "check-top-kept   (with ECO) the ECO's top DEF against release 1.0's digest"
-	@echo "check-eco-layouts  (with ECO) the ECO's layouts against the digests of its release record"
+	@echo "signoff          both levels from synthesis to GDS, the sign-off command and the own checks"
+	@echo "record           the figures of a release: the slice's whole sign-off and the top's figures, into runs/signoff.csv"
 	@echo "check-equiv-final  prove the routed slice netlist equal to the RTL"
 	@echo "check-latency    tap and alarm latency of the top RTL"
 	@echo "ci               what continuous integration runs"
@@ -140,9 +92,8 @@ MEMORIES := "fakeregfile_128x64"
 BENCH_PLUSARGS ?= $(if $(wildcard $(SRC_ROOT)tb/pmon_tb.sv),$(shell sed -n 's/^ *"\([a-z0-9_]*\)": test_[a-z0-9_]*();.*/+test=\1/p' $(SRC_ROOT)tb/pmon_tb.sv))
 
 # Write both descriptions from the folders, so that they list exactly the
-# files that exist. Run it after adding or removing a source. An ECO's
-# descriptions, in designs/ECO, name its patched copy.
-DESIGNS_DIR ?= designs$(if $(ECO),/$(ECO))
+# files that exist. Run it after adding or removing a source.
+DESIGNS_DIR ?= designs
 
 designs:
 	@echo "designs: writing $(DESIGNS_DIR)$(shell mkdir -p $(DESIGNS_DIR))"
@@ -157,10 +108,9 @@ endef
 
 # sign-off checks of the sources
 check-function:
-	$(if $(RELEASE_ECO),$(MAKE) --no-print-directory eco-sources ECO=$(RELEASE_ECO))
 	status=0; \
 	for level in pmon_slice pmon_top; do \
-	  signoff run $(CI_CONFIG_DIR)/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff-function/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff-function/$$level || status=1; \
 	done; exit $$status
 
 # Early sign-off reads the placed DEF once the layout flow has written it,
@@ -176,9 +126,10 @@ early: early-slice early-top
 # The committed descriptions must match the source folders
 check-designs:
 	rm -rf build/designs
-	$(MAKE) --no-print-directory designs ECO= DESIGNS_DIR=build/designs
-	$(MAKE) --no-print-directory designs ECO=$(RELEASE_ECO) DESIGNS_DIR=build/designs/$(RELEASE_ECO)
-	diff -r designs build/designs || { echo "designs: out of step with the source folders, run make designs and make designs ECO=$(RELEASE_ECO)"; exit 1; }
+	$(MAKE) --no-print-directory designs DESIGNS_DIR=build/designs
+	for level in pmon_slice pmon_top; do \
+	  diff designs/$$level.json build/designs/$$level.json || { echo "designs: out of step with the source folders, run make designs"; exit 1; }; \
+	done
 	@echo "designs: in step with the source folders"
 
 # The README's pictures, of the routed slice and top
@@ -226,47 +177,29 @@ hold-report:
 # Sign-off of both levels
 # From a clean checkout this synthesizes and lays out both levels, writes
 # their hand-off views, runs the sign-off command on each level and then the
-# project's own checks on the routed layouts. It signs off the current
-# release: with RELEASE_ECO set, that ECO through its own configurations in
-# signoff/ECO, on the layouts that it makes from the routed release 1.0
-# layouts (which it builds first). Stages whose inputs have not changed are
-# kept. Every step runs even after a failure, and the target fails if any
+# project's own checks on the routed layouts. Stages whose inputs have not
+# changed are kept. Every step runs even after a failure, and the target fails if any
 # did. SIGNOFF_LEVELS can name one level. Synthesis and layout keep their own
 # pinned thread counts, so that the layout matches a build by the separate
 # targets.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= pmon_slice pmon_top
-SIGNOFF_CONFIG_DIR := signoff$(if $(ECO),/$(ECO))
-SIGNOFF_OUT := build/signoff$(if $(ECO),/$(ECO))
-SIGNOFF_LOGS := build/signoff-logs$(if $(ECO),/$(ECO))
-# own checks of what the release ships, and of the release 1.0 layouts
-SIGNOFF_OWN_CHECKS := $(if $(ECO),check-top-kept check-eco-layouts check-eco-layouts-test eco-netlist-test) \
-  check-equiv-final equiv-slice-fault check-units check-latency check-latency-test check-review check-review-test \
-  flat-timing flat-timing-test check-scan check-scan-test check-xprop check-xprop-test check-floorplan-slice check-floorplan-top
-SIGNOFF_RELEASE_CHECKS := check-base check-base-test check-floorplan-test check-floorplan-top-test
-
-.PHONY: eco-sources
-
-# the ECO's patched sources (written while make reads this file)
-eco-sources:
-	@test -n "$(ECO)" || { echo "eco: no ECO is named"; exit 1; }
-
-# without ECO, make signoff and make record work on the current release
-RELEASE_DELEGATE := $(if $(ECO),,$(RELEASE_ECO))
+SIGNOFF_OUT := build/signoff
+SIGNOFF_LOGS := build/signoff-logs
+# own checks of the routed layouts, each with its test
+SIGNOFF_OWN_CHECKS := check-equiv-final equiv-slice-fault check-units check-latency check-latency-test \
+  check-review check-review-test flat-timing flat-timing-test check-scan check-scan-test check-xprop check-xprop-test \
+  check-floorplan-slice check-floorplan-top check-floorplan-test check-floorplan-top-test
 
 signoff:
-ifneq ($(RELEASE_DELEGATE),)
-	@$(MAKE) --no-print-directory signoff ECO=$(RELEASE_DELEGATE)
-else
 	mkdir -p $(SIGNOFF_LOGS)
-	$(if $(ECO),$(MAKE) --no-print-directory release-top)
-	$(MAKE) --no-print-directory synth-slice $(if $(ECO),eco-netlist-slice,synth-top)
+	$(MAKE) --no-print-directory synth-slice synth-top
 	$(MAKE) --no-print-directory handoff hold-report
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level, log in $(SIGNOFF_LOGS)/$$level.log"; \
-	  signoff run $(SIGNOFF_CONFIG_DIR)/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +fail |^ +figures|^SIGNOFF" $(SIGNOFF_LOGS)/$$level.log || status=1; \
 	done; \
@@ -276,17 +209,10 @@ else
 	    CHECK_DEF_TOP=$(TOP_OUT)/final.def > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    echo "signoff: PASS $$check"; else echo "signoff: FAIL $$check"; tail -5 $(SIGNOFF_LOGS)/$$check.log; status=1; fi; \
 	done; \
-	for check in $(SIGNOFF_RELEASE_CHECKS); do \
-	  echo "signoff: own check $$check of the release 1.0 layouts, log in $(SIGNOFF_LOGS)/$$check.log"; \
-	  if $(MAKE) --no-print-directory $$check ECO= > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	    echo "signoff: PASS $$check"; else echo "signoff: FAIL $$check"; tail -5 $(SIGNOFF_LOGS)/$$check.log; status=1; fi; \
-	done; \
 	exit $$status
-endif
 
 # Equivalence of the routed slice with the RTL
-# The flow's own proof of the final netlist against the RTL (with ECO, the
-# patched RTL). Sign-off's rtl check compares the same pair but leaves the
+# The flow's own proof of the final netlist against the RTL. Sign-off's rtl check compares the same pair but leaves the
 # CRC-32 registers to random runs; this proof decides every register.
 check-equiv-final: $(SLICE_OUT)/final.odb
 	$(MAKE) --no-print-directory equiv-slice NETLIST=$(SLICE_OUT)/final.v
@@ -300,50 +226,41 @@ check-equiv-final: $(SLICE_OUT)/final.odb
 RECORD_TOP_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
 
 record:
-ifneq ($(RELEASE_DELEGATE),)
-	@$(MAKE) --no-print-directory record ECO=$(RELEASE_DELEGATE)
-else
 	mkdir -p $(SIGNOFF_LOGS)
-	$(if $(ECO),$(MAKE) --no-print-directory release-top)
-	$(MAKE) --no-print-directory synth-slice $(if $(ECO),eco-netlist-slice,synth-top)
+	$(MAKE) --no-print-directory synth-slice synth-top
 	$(MAKE) --no-print-directory handoff
-	signoff run $(SIGNOFF_CONFIG_DIR)/pmon_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/pmon_slice \
+	signoff run signoff/pmon_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/pmon_slice \
 	  > $(SIGNOFF_LOGS)/record-pmon_slice.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/record-pmon_slice.log; exit 1; }
 	@tail -3 $(SIGNOFF_LOGS)/record-pmon_slice.log
-	signoff run $(SIGNOFF_CONFIG_DIR)/pmon_top.toml -j $(SIGNOFF_THREADS) --record --only $(RECORD_TOP_CHECKS) \
-	  --out build/signoff-record$(if $(ECO),/$(ECO))/pmon_top > $(SIGNOFF_LOGS)/record-pmon_top.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/record-pmon_top.log; exit 1; }
+	signoff run signoff/pmon_top.toml -j $(SIGNOFF_THREADS) --record --only $(RECORD_TOP_CHECKS) \
+	  --out build/signoff-record/pmon_top > $(SIGNOFF_LOGS)/record-pmon_top.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/record-pmon_top.log; exit 1; }
 	@tail -3 $(SIGNOFF_LOGS)/record-pmon_top.log
 	@echo "record: figures of both levels in runs/signoff.csv"
-endif
 
-# Continuous integration. The sign-off checks of the current release's
-# sources (the ECO's patched copy, through its configurations) and the
-# layout steps of the frozen design run side by side, each on its own
-# threads, and each writes a log of its own in build/ci. The top's mutants
+# Continuous integration. The sign-off checks of the sources and the layout
+# steps run side by side, each on its own threads, and each writes a log of its own in build/ci. The top's mutants
 # take the longest, so they get six threads. The placed netlist is proved
 # equal to the RTL, so the equivalence waits for the placement. The unit
-# benches, latency check and review runs of the release take seconds and go
-# first in the layout lane.
+# benches, latency check and review runs take seconds and go first in the
+# layout lane.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIG_DIR := signoff$(if $(RELEASE_ECO),/$(RELEASE_ECO))
 
 ci:
 	$(MAKE) check-designs
 	mkdir -p build/ci
-	$(if $(RELEASE_ECO),$(MAKE) --no-print-directory eco-sources ECO=$(RELEASE_ECO))
 	$(MAKE) -j 3 --no-print-directory ci-function-pmon_slice ci-function-pmon_top ci-layout; \
 	  status=$$?; \
 	  for log in build/ci/*.log; do echo "== $$log"; grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF|^ci:|^check:|^check-|^equivalence:|FAIL" $$log | tail -40; done; \
 	  exit $$status
 
 ci-function-%:
-	@echo "ci: sign-off checks $(CI_CHECKS) of $(CI_CONFIG_DIR)/$*.toml, log in build/ci/function-$*.log"
-	signoff run $(CI_CONFIG_DIR)/$*.toml -j $(if $(filter pmon_top,$*),6,$(THREADS)) --only $(CI_CHECKS) --out build/signoff-function/$* > build/ci/function-$*.log 2>&1 || { tail -30 build/ci/function-$*.log; exit 1; }
+	@echo "ci: sign-off checks $(CI_CHECKS) of signoff/$*.toml, log in build/ci/function-$*.log"
+	signoff run signoff/$*.toml -j $(if $(filter pmon_top,$*),6,$(THREADS)) --only $(CI_CHECKS) --out build/signoff-function/$* > build/ci/function-$*.log 2>&1 || { tail -30 build/ci/function-$*.log; exit 1; }
 	@tail -3 build/ci/function-$*.log
 
 ci-layout:
-	@echo "ci: unit, latency and review runs of the release, synthesis, placement, early sign-off, floorplan check and equivalence, log in build/ci/layout.log"
-	{ $(MAKE) --no-print-directory check-units check-latency check-latency-test check-review check-review-test ECO=$(RELEASE_ECO) && \
+	@echo "ci: unit, latency and review runs, synthesis, placement, early sign-off, floorplan check and equivalence, log in build/ci/layout.log"
+	{ $(MAKE) --no-print-directory check-units check-latency check-latency-test check-review check-review-test && \
 	  $(MAKE) --no-print-directory synth-slice synth-top && \
 	  $(MAKE) --no-print-directory ci-place-slice && \
 	  $(MAKE) --no-print-directory place-slice check-floorplan-slice check-floorplan-test && \

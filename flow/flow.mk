@@ -42,171 +42,8 @@ top_run = $(call flow_run,pmon_top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2
   cts-top global-route-top route-top eco-top finish-top gds-top views-top \
   cts-slice global-route-slice route-slice eco-slice finish-slice views-slice gds-slice \
   check-floorplan-top check-floorplan-test check-floorplan-top-test ci-place-test report-slice report-top \
-  picture-slice picture-top func-eco-slice func-eco-top eco-netlist-slice eco-netlist-test FORCE
+  picture-slice picture-top FORCE
 FORCE:
-
-# ECO releases
-# With ECO set (Makefile, section ECO releases), FLOW_BUILD is the ECO's own
-# folder, and the ECO stage below changes the routed release 1.0 slice in
-# RELEASE_FLOW: its patch comes from the synthesis of the ECO's sources
-# against the routed netlist. The routed top is kept and timed on the new
-# slice views. Both finish stages then start from the ECO stage, and all
-# after them (GDS, views, sign-off) reads the ECO's layouts. The release 1.0
-# layouts that the ECO starts from are made by a make without ECO, which
-# builds them from rtl/ on the release's own thread counts; without ECO the
-# finish stages start from the flow's own ECO stage, as in that release.
-FINISH_FROM := $(if $(ECO),9_func_eco,8_eco)
-RELEASE_MAKE := $(MAKE) --no-print-directory ECO=
-ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
-
-.PHONY: release-slice release-top check-base check-base-test check-top-kept check-eco-layouts check-eco-layouts-test
-
-ifneq ($(ECO),)
-# the routed release 1.0 layouts, and the top's synthesis, which the ECO keeps
-release-slice:
-	$(RELEASE_MAKE) synth-slice
-	$(RELEASE_MAKE) finish-slice views-slice
-
-release-top: release-slice
-	$(RELEASE_MAKE) synth-top
-	$(RELEASE_MAKE) finish-top
-
-$(RELEASE_FLOW)/pmon_slice/final.def $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_slice/final.v \
-  $(RELEASE_SYNTH)/pmon_slice/synth.v: release-slice
-$(RELEASE_FLOW)/pmon_top/final.def $(RELEASE_FLOW)/pmon_top/final.odb $(RELEASE_SYNTH)/pmon_top/synth.v: release-top
-$(RELEASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib: FORCE
-	$(RELEASE_MAKE) $@
-endif
-
-# The release 1.0 layouts, built from the head, must be those of that release
-# Two rebuilds, one from the release's own commit and one from later sources,
-# gave these DEF digests. BASE_CHECK_DIR lets another build be checked, such
-# as an ECO's kept top or the test's changed layout below.
-BASE_DIGESTS := flow/release/release-1.0.md5
-BASE_CHECK_DIR ?=
-BASE_CHECK_LEVELS ?= pmon_slice pmon_top
-
-check-base: $(if $(BASE_CHECK_DIR),,$(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_top/final.odb)
-	@status=0; while read digest name; do \
-	  case "$$digest" in \#*|"") continue;; esac; \
-	  case " $(BASE_CHECK_LEVELS) " in *" $${name%%/*} "*) ;; *) continue;; esac; \
-	  actual=$$(md5sum < $(or $(BASE_CHECK_DIR),$(RELEASE_FLOW))/$$name | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$digest" ]; then echo "check-base: PASS $$name is the release 1.0 layout"; \
-	  else echo "check-base: FAIL $$name has digest $$actual, release 1.0 has $$digest"; status=1; fi; \
-	done < $(BASE_DIGESTS); exit $$status
-
-# The routed top of an ECO must be that of release 1.0. The top's layout does
-# not change, so this check takes the place that a [frozen] table has at the
-# slice.
-check-top-kept: $(TOP_OUT)/final.odb
-	@test -n "$(ECO)" || { echo "check-top-kept: no ECO is named"; exit 1; }
-	@$(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD) BASE_CHECK_LEVELS=pmon_top
-
-# The check must fail on a slice layout with one cell moved
-check-base-test: $(RELEASE_FLOW)/pmon_slice/final.odb $(RELEASE_FLOW)/pmon_top/final.odb
-	@rm -rf $(FLOW_BUILD)/check_base_bad && mkdir -p $(FLOW_BUILD)/check_base_bad/pmon_slice $(FLOW_BUILD)/check_base_bad/pmon_top
-	@cp $(RELEASE_FLOW)/pmon_top/final.def $(FLOW_BUILD)/check_base_bad/pmon_top/
-	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
-	  $(RELEASE_FLOW)/pmon_slice/final.def > $(FLOW_BUILD)/check_base_bad/pmon_slice/final.def
-	@if $(MAKE) --no-print-directory check-base BASE_CHECK_DIR=$(FLOW_BUILD)/check_base_bad; then \
-	  echo "check-base-test: the check passed a slice with a moved cell"; exit 1; fi
-	@echo "check-base-test: the check failed the changed layout"
-
-# An ECO's layouts must be those that its release record gives
-# The digests of the DEFs are those of md5sum, and those of the GDS files
-# those of scripts/gds_digest.py, which leaves out the dates of writing that
-# each GDS header holds. ECO_CHECK_DIR lets the test below give the check
-# changed layouts.
-ECO_DIGESTS = flow/release/release-$(ECO_RELEASE.$(ECO)).md5
-ECO_CHECK_DIR ?= $(FLOW_BUILD)
-
-check-eco-layouts: $(if $(filter $(FLOW_BUILD),$(ECO_CHECK_DIR)),$(SLICE_OUT)/final.gds $(TOP_OUT)/final.gds)
-	@test -n "$(ECO)" || { echo "check-eco-layouts: no ECO is named"; exit 1; }
-	@test -f $(ECO_DIGESTS) || { echo "check-eco-layouts: no $(ECO_DIGESTS)"; exit 1; }
-	@status=0; checked=0; while read digest kind name; do \
-	  case "$$digest" in \#*|"") continue;; esac; \
-	  case $$kind in \
-	    def) actual=$$(md5sum < $(ECO_CHECK_DIR)/$$name | cut -d' ' -f1);; \
-	    gds) actual=$$(python3 scripts/gds_digest.py $(ECO_CHECK_DIR)/$$name | cut -d' ' -f1);; \
-	    *) echo "check-eco-layouts: FAIL unknown kind $$kind in $(ECO_DIGESTS)"; status=1; continue;; \
-	  esac; \
-	  checked=$$((checked + 1)); \
-	  if [ "$$actual" = "$$digest" ]; then echo "check-eco-layouts: PASS $$name is the release $(ECO_RELEASE.$(ECO)) layout"; \
-	  else echo "check-eco-layouts: FAIL $$name has digest $$actual, the release record has $$digest"; status=1; fi; \
-	done < $(ECO_DIGESTS); \
-	test $$checked -gt 0 || { echo "check-eco-layouts: FAIL no digest in $(ECO_DIGESTS)"; exit 1; }; \
-	exit $$status
-
-# The check must fail on a slice DEF with one cell moved and on a slice GDS
-# with one coordinate changed, and only on those two
-check-eco-layouts-test: $(SLICE_OUT)/final.gds $(TOP_OUT)/final.gds
-	@rm -rf $(FLOW_BUILD)/check_eco_bad && mkdir -p $(FLOW_BUILD)/check_eco_bad/pmon_slice $(FLOW_BUILD)/check_eco_bad/pmon_top
-	@ln -s $(realpath $(TOP_OUT)/final.def) $(realpath $(TOP_OUT)/final.gds) $(FLOW_BUILD)/check_eco_bad/pmon_top/
-	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
-	  $(SLICE_OUT)/final.def > $(FLOW_BUILD)/check_eco_bad/pmon_slice/final.def
-	@python3 tests/cases/bad_gds.py $(SLICE_OUT)/final.gds $(FLOW_BUILD)/check_eco_bad/pmon_slice/final.gds
-	@$(MAKE) --no-print-directory check-eco-layouts ECO_CHECK_DIR=$(FLOW_BUILD)/check_eco_bad \
-	  > $(FLOW_BUILD)/check_eco_bad/check.log 2>&1; status=$$?; cat $(FLOW_BUILD)/check_eco_bad/check.log; \
-	  test $$status -ne 0 || { echo "check-eco-layouts-test: the check passed the changed layouts"; exit 1; }; \
-	  test $$(grep -c "FAIL pmon_slice/final\.\(def\|gds\) " $(FLOW_BUILD)/check_eco_bad/check.log) -eq 2 || \
-	    { echo "check-eco-layouts-test: the check did not fail both changed slice files"; exit 1; }; \
-	  test $$(grep -c "PASS pmon_top/" $(FLOW_BUILD)/check_eco_bad/check.log) -eq 2 || \
-	    { echo "check-eco-layouts-test: the check did not pass the unchanged top"; exit 1; }
-	@echo "check-eco-layouts-test: the check failed the changed slice layouts"
-
-ifneq ($(ECO),)
-# Slice ECO patch, from the ECO's synthesis against the routed netlist
-$(SLICE_OUT)/eco_patch.sum: FORCE $(SLICE_NETLIST) $(RELEASE_FLOW)/pmon_slice/final.v
-	@$(call flow_sum,flow/eco_patch.py $(SLICE_NETLIST) $(RELEASE_FLOW)/pmon_slice/final.v)
-$(SLICE_OUT)/eco_patch.tcl: $(SLICE_OUT)/eco_patch.sum
-	@echo "flow: pmon_slice eco_patch"
-	python3 flow/eco_patch.py --routed $(RELEASE_FLOW)/pmon_slice/final.v --new $(SLICE_NETLIST) \
-	  --lib $(ECO_LIBS) --out $@ > $(SLICE_OUT)/eco_patch.log 2>&1 || { tail -5 $(SLICE_OUT)/eco_patch.log; exit 1; }
-	@grep "^eco_patch:" $(SLICE_OUT)/eco_patch.log
-
-# Slice ECO on the routed release 1.0 slice
-$(SLICE_OUT)/9_func_eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(RELEASE_FLOW)/pmon_slice/final.def
-	@$(call flow_sum,flow/func_eco.tcl $(LATE_LIB) flow/pmon_slice/route.tcl $(SLICE_SDC) $(SLICE_OUT)/eco_patch.tcl $(RELEASE_FLOW)/pmon_slice/final.def)
-$(SLICE_OUT)/9_func_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
-$(SLICE_OUT)/9_func_eco.odb: $(SLICE_OUT)/9_func_eco.sum
-	$(call slice_run,flow/func_eco.tcl,9_func_eco,FLOW_ECO_START=$(RELEASE_FLOW)/pmon_slice/final.odb FLOW_ECO_PATCH=$(SLICE_OUT)/eco_patch.tcl)
-
-# The slice's netlist of record: the release 1.0 synthesis that the routed
-# slice was built from, with the same patch that the ECO stage applies to
-# the layout, each new pin on the net that the layout connected. The stage's
-# log must place and remove the same cells. The ECO's synthesis above serves
-# only to draw the patch from.
-SLICE_RECORD_NETLIST := $(SYNTH_DIR)/pmon_slice/eco.v
-$(SYNTH_DIR)/pmon_slice/eco.sum: FORCE $(SLICE_OUT)/eco_patch.tcl $(SLICE_OUT)/final.odb $(RELEASE_SYNTH)/pmon_slice/synth.v
-	@$(call flow_sum,flow/eco_netlist.py flow/eco_patch.py $(SLICE_OUT)/eco_patch.tcl $(SLICE_OUT)/9_func_eco.log \
-	  $(SLICE_OUT)/final.v $(RELEASE_SYNTH)/pmon_slice/synth.v)
-$(SLICE_RECORD_NETLIST): $(SYNTH_DIR)/pmon_slice/eco.sum
-	@echo "flow: pmon_slice netlist of record"
-	python3 flow/eco_netlist.py --synth $(RELEASE_SYNTH)/pmon_slice/synth.v --routed $(SLICE_OUT)/final.v \
-	  --patch $(SLICE_OUT)/eco_patch.tcl --lib $(ECO_LIBS) --change "$(ECO_CHANGES)" \
-	  --layout-log $(SLICE_OUT)/9_func_eco.log --out $@ > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
-	@grep "^eco_netlist:" $(@D)/eco.log
-
-# The netlist must fail on an ECO stage log that removes other cells
-eco-netlist-test: $(SLICE_RECORD_NETLIST)
-	@mkdir -p $(SLICE_OUT)/eco_netlist_bad
-	sed 's/^\(func_eco: removed [0-9]* cells that drive nothing: {\)_/\1X_/' $(SLICE_OUT)/9_func_eco.log \
-	  > $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log
-	@! cmp -s $(SLICE_OUT)/9_func_eco.log $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log || \
-	  { echo "eco-netlist-test: no removed cell was renamed in the log"; exit 1; }
-	@if python3 flow/eco_netlist.py --synth $(RELEASE_SYNTH)/pmon_slice/synth.v --routed $(SLICE_OUT)/final.v \
-	  --patch $(SLICE_OUT)/eco_patch.tcl --lib $(ECO_LIBS) --change "$(ECO_CHANGES)" \
-	  --layout-log $(SLICE_OUT)/eco_netlist_bad/9_func_eco.log --out $(SLICE_OUT)/eco_netlist_bad/eco.v \
-	  > $(SLICE_OUT)/eco_netlist_bad/eco.log 2>&1; then \
-	  echo "eco-netlist-test: the netlist was written against a log that removes other cells"; exit 1; fi
-	@grep "FAIL the ECO stage removed" $(SLICE_OUT)/eco_netlist_bad/eco.log || \
-	  { echo "eco-netlist-test: the script stopped for another reason"; tail -3 $(SLICE_OUT)/eco_netlist_bad/eco.log; exit 1; }
-	@echo "eco-netlist-test: the script refused the log that removes other cells"
-endif
-
-func-eco-slice: $(SLICE_OUT)/9_func_eco.odb
-eco-netlist-slice: $(if $(ECO),$(SLICE_RECORD_NETLIST))
-	@test -n "$(ECO)" || { echo "eco-netlist-slice: no ECO is named"; exit 1; }
 
 # Slice stages
 $(SLICE_OUT)/1_floorplan.sum: FORCE
@@ -273,10 +110,10 @@ $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_eco.sum
 
 eco-slice: $(SLICE_OUT)/8_eco.odb
 
-$(SLICE_OUT)/final.sum: FORCE $(SLICE_OUT)/$(FINISH_FROM).odb
-	@$(call flow_sum,flow/finish.tcl flow/pmon_slice/route.tcl flow/pmon_slice/eco.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/$(FINISH_FROM).odb)
+$(SLICE_OUT)/final.sum: FORCE $(SLICE_OUT)/8_eco.odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_slice/route.tcl flow/pmon_slice/eco.tcl $(LATE_LIB) $(SLICE_SDC) $(SLICE_OUT)/8_eco.odb)
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/final.sum
-	$(call slice_run,flow/finish.tcl,final,FLOW_FINISH_FROM=$(FINISH_FROM))
+	$(call slice_run,flow/finish.tcl,final,FLOW_FINISH_FROM=8_eco)
 
 finish-slice: $(SLICE_OUT)/final.odb
 
@@ -440,23 +277,12 @@ $(TOP_OUT)/8_eco.odb: $(TOP_OUT)/8_eco.sum
 
 eco-top: $(TOP_OUT)/8_eco.odb
 
-$(TOP_OUT)/final.sum: FORCE $(TOP_OUT)/$(FINISH_FROM).odb
-	@$(call flow_sum,flow/finish.tcl flow/pmon_top/route.tcl flow/pmon_top/eco.tcl $(TOP_LATE_LIB) $(TOP_OUT)/$(FINISH_FROM).odb)
+$(TOP_OUT)/final.sum: FORCE $(TOP_OUT)/8_eco.odb
+	@$(call flow_sum,flow/finish.tcl flow/pmon_top/route.tcl flow/pmon_top/eco.tcl $(TOP_LATE_LIB) $(TOP_OUT)/8_eco.odb)
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.sum
-	$(call top_run,flow/finish.tcl,final,FLOW_FINISH_FROM=$(FINISH_FROM))
+	$(call top_run,flow/finish.tcl,final,FLOW_FINISH_FROM=8_eco)
 
 finish-top: $(TOP_OUT)/final.odb
-
-# Routed release 1.0 top on the ECO slice's views
-ifneq ($(ECO),)
-$(TOP_OUT)/9_func_eco.sum: FORCE $(RELEASE_FLOW)/pmon_top/final.def $(TOP_SLICE_VIEWS)
-	@$(call flow_sum,flow/top_relink.tcl $(TOP_LATE_LIB) $(RELEASE_FLOW)/pmon_top/final.def)
-$(TOP_OUT)/9_func_eco.odb: private FLOW_THREADS = $(TOP_LATE_THREADS)
-$(TOP_OUT)/9_func_eco.odb: $(TOP_OUT)/9_func_eco.sum
-	$(call top_run,flow/top_relink.tcl,9_func_eco,FLOW_ECO_START=$(RELEASE_FLOW)/pmon_top/final.odb)
-endif
-
-func-eco-top: $(TOP_OUT)/9_func_eco.odb
 
 # Top GDS, with the routed slice's layout merged in
 TOP_SLICE_GDS ?= $(SLICE_OUT)/final.gds

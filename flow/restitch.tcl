@@ -70,7 +70,8 @@ proc scan_tail_buffer {port} {
   error "scan: no buffer drives $port"
 }
 
-# Last flop of a chain, behind the buffers of its scan output
+# Last flop of a chain, behind the buffers and inverter pairs that placement
+# repair may put on its scan output
 proc scan_chain_end {buffer} {
   set inst $buffer
   for {set depth 0} {$depth < 50} {incr depth} {
@@ -87,7 +88,7 @@ proc scan_chain_end {buffer} {
     if {[string match SDFH* [[$driver getMaster] getName]]} {
       return $driver
     }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       break
     }
     set inst $driver
@@ -101,7 +102,8 @@ proc scan_chain_end {buffer} {
 # derate. Once the tree is built, each clock's flops are taken leaf by leaf
 # and cut into that clock's chains again, each chain runs towards its scan
 # output, and no chain ends on a synchronizer's first stage. Buffers that
-# only fed the old scan inputs are removed.
+# only fed the old scan inputs, and buffers and inverters left on the old
+# chain ends, are removed.
 proc scan_restitch {in_ports out_ports first_stage} {
   set block [ord::get_db_block]
   set chains [dict create]
@@ -196,7 +198,7 @@ proc scan_restitch {in_ports out_ports first_stage} {
         set driver [$term getInst]
       }
     }
-    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]

@@ -1,7 +1,5 @@
 # Unit benches and review runs
 
-# The sources come from SRC_ROOT: the project itself, or the patched copy of
-# an ECO (the Makefile, section ECO releases).
 UNITS_OUT ?= build/units
 REVIEW_OUT ?= build/review
 UNIT_BENCHES := $(basename $(notdir $(sort $(wildcard tests/unit/*_tb.sv))))

@@ -446,9 +446,14 @@ module pmon_slice
   );
 
   // alarms, all set in reset
+  // A disabled client reads clear. The mask uses the enable register as it
+  // is, with no stage of its own, so that the alarm path keeps its latency.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_out <= 3'b111;
+    end
+    else if (!enable) begin
+      alarm_out <= 3'b000;
     end
     else begin
       alarm_out <= {hi_ber, ~aligned, ~all_locked};

@@ -41,6 +41,55 @@ new = """    if (!rst_n) begin
 open(path, "w").write(text.replace(old, new))
 PY
     ;;
+  # the alarm flop of release 1.0: no mask for a disabled client
+  no_mask)
+    file=$copy/slice/pmon_slice.sv
+    python3 - "$file" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """    else if (!enable) begin
+      alarm_out <= 3'b000;
+    end
+"""
+assert old in text
+open(path, "w").write(text.replace(old, ""))
+PY
+    ;;
+  # the mask one cycle late: the alarm flop takes ENABLE through a register of its own
+  late_mask)
+    file=$copy/slice/pmon_slice.sv
+    python3 - "$file" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_out <= 3'b111;
+    end
+    else if (!enable) begin
+"""
+new = """  logic enable_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_late <= 1'b1;
+    end
+    else begin
+      enable_late <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_out <= 3'b111;
+    end
+    else if (!enable_late) begin
+"""
+assert old in text
+open(path, "w").write(text.replace(old, new))
+PY
+    ;;
   *)
     echo "review: unknown case $case_name"
     exit 1 ;;
