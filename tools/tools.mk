@@ -26,10 +26,10 @@ $(SYNTH_DIR)/pmon_slice/synth.v: $(SLICE_FILES) constraints/pmon_slice.sdc tools
 	@grep '^synthesis:' $(@D)/synth.log
 	@cat $(@D)/vt.rpt
 
-# The top reads the slow view of the placed release 1.0 slice, so that
-# synthesis times the paths into the slices. A clean build and a later one
-# then give the same netlist.
-SLICE_SLOW_VIEW := $(RELEASE_FLOW)/pmon_slice/abstract/pmon_slice_SS.lib
+# The top reads the slow view of the placed slice, so that synthesis times
+# the paths into the slices. A clean build and a later one then give the
+# same netlist.
+SLICE_SLOW_VIEW := $(SLICE_OUT)/abstract/pmon_slice_SS.lib
 
 $(SYNTH_DIR)/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	mkdir -p $(@D)
@@ -43,8 +43,6 @@ $(SYNTH_DIR)/pmon_top/synth.v: $(TOP_FILES) constraints/pmon_top.sdc tools/synth
 # through a link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one level down. The scan outputs leave both
 # sides, since the chains exist only in the netlist.
-# The RTL and the synthesis stages are those of SYNTH_DIR, an ECO's own
-# with ECO set.
 NETLIST ?= $(SYNTH_DIR)/pmon_slice/synth.v
 EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
 EQUIV_ROOT ?= build/equiv
