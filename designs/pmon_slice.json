@@ -6,7 +6,7 @@
   "clocks": [{"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {"top": "pmon_tb", "files": ["rtl/top/pmon_ahb_slave.sv", "rtl/top/pmon_alarm_return.sv", "rtl/top/pmon_chain_master.sv", "rtl/top/pmon_readout_handshake.sv", "rtl/top/pmon_readout_master.sv", "rtl/top/pmon_tap_station.sv", "rtl/top/pmon_tick_path.sv", "rtl/top/pmon_top.sv", "model/pmon_model_pkg.sv", "tb/pmon_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "plusargs": ["+test=workload", "+test=registers", "+test=error_burst", "+test=tick_drain", "+test=core_reset", "+test=fabric_reset", "+test=skew_tick", "+test=mode_40g", "+test=lock_loss", "+test=back_to_back", "+test=alarm_disable"], "instance": "dut.u_slice_rx0"},
+            "seconds": 40, "plusargs": ["+test=workload", "+test=registers", "+test=error_burst", "+test=tick_drain", "+test=core_reset", "+test=fabric_reset", "+test=skew_tick", "+test=mode_40g", "+test=lock_loss", "+test=back_to_back", "+test=alarm_disable", "+test=deskew_period"], "instance": "dut.u_slice_rx0"},
   "spec": "doc/interface.rst",
   "model": "model/pmon_model_pkg.sv",
   "macros": ["fakeregfile_128x64"],

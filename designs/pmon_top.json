@@ -7,7 +7,7 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
   "bench": {"top": "pmon_tb", "files": ["model/pmon_model_pkg.sv", "tb/pmon_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "plusargs": ["+test=workload", "+test=registers", "+test=error_burst", "+test=tick_drain", "+test=core_reset", "+test=fabric_reset", "+test=skew_tick", "+test=mode_40g", "+test=lock_loss", "+test=back_to_back", "+test=alarm_disable"]},
+            "seconds": 40, "plusargs": ["+test=workload", "+test=registers", "+test=error_burst", "+test=tick_drain", "+test=core_reset", "+test=fabric_reset", "+test=skew_tick", "+test=mode_40g", "+test=lock_loss", "+test=back_to_back", "+test=alarm_disable", "+test=deskew_period"]},
   "spec": "doc/interface.rst",
   "model": "model/pmon_model_pkg.sv",
   "macros": ["fakeregfile_128x64", "pmon_slice"],
