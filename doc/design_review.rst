@@ -418,3 +418,113 @@ ambiguous. The specification now states the bit order of alarm values, that
 is disabled, that ``ALARMS`` can show a mix of old and new bits for one
 fabric cycle, that a core reset returns every slice register to its reset
 value, and that both resets must follow scan shifting.
+
+Review of the deskew start rule
+-------------------------------
+
+The deskew could start lanes on markers of different marker periods and still
+report alignment. With ``AM_SPACING`` = 16, one lane 4 blocks ahead of the
+other 19 and that lane the last to gain marker lock, the 19 lanes started on
+the marker of one period and the early lane on the next one, 15 blocks out of
+step. Its buffer never overflowed, so the deskew stayed aligned with every
+count after it wrong (1,106 ``FRAMING_ERRORS`` and no ``FRAMES_OK`` in an
+interval of clean traffic). The start state now returns to wait once the first
+lane to start has delivered ``AM_SPACING`` / 2 blocks while a lane has not
+started (specification, section Deskew). The changed section was then given,
+with the requirements, to a reviewer who had no part in it, who worked the
+cases below through it. Each has the fix that the specification or the design
+carries and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The case above: a split start at a short marker period aligns the
+       lanes a period apart and stays aligned.
+     - serious
+     - The start rule above, in both modes and on every entry to start
+       (reset, loss, enable, mode change), since each passes through wait.
+     - bench run ``test=deskew_period`` (fails on the deskew without the
+       rule); deskew unit bench ``+case=split`` at spacings 16 and 32, in
+       both modes (fails without the rule)
+   * - D2
+     - The wait state ends when the last lane gains marker lock, so a split
+       start is the normal case. At the default spacing the first lane's
+       buffer overflows after 19 blocks, long before half a period, and the
+       text counted ``ALIGNMENT_LOSSES`` for an overflow without saying
+       whether that held in start. A lock loss in start was not covered.
+     - serious
+     - The design returns to wait from start on a lock loss, a buffer
+       overflow or a queue overflow and counts nothing; a queue overflow
+       sets ``STICKY.DESKEW_OVERFLOW`` in either state. The specification
+       now says so and gives the 19 and 37 blocks.
+     - deskew unit bench ``+case=split`` at spacing 256 and
+       ``+case=start_loss``
+   * - D3
+     - The tolerated skew did not say where it is measured. A line skew of
+       7.5 block periods at spacing 16, with one lane's blocks completing
+       14.2 cycles late in their chunks, reaches the deskew as 8.5 block
+       periods and can align the lanes a period apart.
+     - serious
+     - The specification measures the skew between the lanes' marker
+       arrivals at the deskew, late completion and bunching included.
+     - deskew unit bench ``+case=skew_limit`` (7 block periods at spacing
+       16, on one period and split)
+   * - D4
+     - At the smallest spacings the text gave (32 at 100G, 60 at 40G) the
+       margin to the bound was 0.3 block periods at 100G and under one 40G
+       block, and a skew of exactly half a period is decided by the cycle
+       in which the threshold and a marker meet.
+     - minor
+     - The specification gives 36 at 100G and 66 at 40G, each with more
+       than a block period to spare, and leaves a skew of half a period or
+       more outside what the deskew tolerates. Writing the unit bench's
+       cases showed that bunched chunks bring the first lane's blocks up to
+       10 cycles early, which the bound now subtracts: at spacing 34 a skew
+       of 240 cycles (16.7 block periods) with the first lane bunched never
+       aligned, and without bunching it aligned.
+     - deskew unit bench ``+case=skew_limit``; the sweep around the bound that the review proposed was not
+       run, and no case runs at the bound with bunched chunks
+   * - D5
+     - With ``AM_SPACING`` from 8 to 35 (100G) or 65 (40G), a skew inside
+       180 ns can keep the deskew from aligning, and no counter or sticky
+       bit records a return from start.
+     - minor
+     - The specification states that a smaller spacing covers less skew.
+       Loss of alignment shows in ``STATUS`` and the alarms; no register is
+       added.
+     - analysis
+   * - D6
+     - A write of ``AM_SPACING`` while the lanes are locked was not
+       defined.
+     - minor
+     - The specification asks for the write while the client is disabled.
+     - not run
+   * - D7
+     - "Markers are never written" could mean blocks that match a marker, so
+       that a marker with a bit error would be written as data.
+     - minor
+     - The specification names marker positions of the marker lock, which
+       is what the design uses.
+     - analysis of the design only: no bench run corrupts the marker
+       bytes of a locked lane
+   * - D8
+     - The time to align was loose, and the 40G figure after ``ENABLE``
+       returns to 1 was rounded down.
+     - minor
+     - The specification gives the bound of two and a half marker periods
+       with its parts, and 0.48 ms at 40G.
+     - deskew unit bench ``+case=split`` (time from ``lanes_ready`` to
+       aligned checked against two and a half periods)
+
+The reviewer also proposed another rule: leave wait only in a cycle in which
+every lane is at least half a period past its last marker position, so that
+every lane's next marker is of one period and no start needs to be undone. It
+needs each lane's marker count from the alignment in the deskew, where the
+chosen rule needs one counter, so it was not taken.

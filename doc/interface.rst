@@ -396,30 +396,67 @@ slots can carry lanes of one memory.
      - Waits until every lane of the mode has block lock and marker lock and
        the lane map is a permutation of the PCS lanes.
    * - start
-     - After its next marker each PCS lane starts writing its blocks at
-       entry 0. Markers are never written. Blocks before a lane's start are
-       dropped.
+     - After its next marker position (of its marker lock) each PCS lane
+       starts writing its blocks at entry 0. Blocks in marker positions are
+       never written. Blocks before a lane's start are dropped. Once the
+       first lane to start has delivered ``AM_SPACING`` / 2 blocks (rounded
+       down) after its marker while a lane of the mode has not started, the
+       lanes cannot be on markers of one period, and the deskew returns to
+       wait.
    * - aligned
      - Once every lane has started, the deskew reads one round (one block of
        every PCS lane in order 0, 1, 2 and so on, two a cycle) whenever every
        lane holds a block that has reached its memory.
 
-The deskew leaves the aligned state and returns to wait when any lane loses
-block lock or marker lock, when a lane's buffer overflows (the skew is larger
-than the buffer), or when a write queue overflows. It then counts
-``ALIGNMENT_LOSSES`` (once per loss) and, for a queue overflow, sets
-``STICKY.DESKEW_OVERFLOW``. With lanes delivered at the line rate (a lane's
-chunks 14.4 cycles apart on average at 100G) and in any order, the queues never
-overflow; a tap that sends more than one chunk a cycle to one memory for
-several cycles can overflow them.
+The deskew returns to wait from start or aligned when any lane loses block
+lock or marker lock, when a lane's buffer overflows (the skew is larger than
+the buffer), or when a write queue overflows. A return from aligned counts
+``ALIGNMENT_LOSSES`` (once per loss); a return from start counts nothing. A
+queue overflow in either state sets ``STICKY.DESKEW_OVERFLOW``. With lanes
+delivered at the line rate (a lane's chunks 14.4 cycles apart on average at
+100G) and in any order, the queues never overflow; a tap that sends more than
+one chunk a cycle to one memory for several cycles can overflow them.
 
 A lane's entry is freed only after its whole round has been read, and the read
-takes about 13 cycles, so the deskew tolerates 18 block periods less about 13
+takes about 13 cycles, so the buffers hold 18 block periods less about 13
 cycles of skew at 100G: 246 cycles (219 ns) at the line rate. That covers the
 180 ns (202.5 cycles) that Clause 80 allows, plus up to 14.2 cycles by which a
 lane's block can complete late inside its chunk and about 10 cycles of
-bunched chunk arrivals. At 40G it tolerates 36 block periods less about 6
+bunched chunk arrivals. At 40G they hold 36 block periods less about 6
 cycles.
+
+The marker period bounds the skew as well. Here the skew is measured between
+the lanes' marker arrivals at the deskew, so it includes the late completion
+and bunching above. The wait state ends when the last lane gains marker lock,
+which is often between the markers of one period on different lanes. The
+lanes that have passed theirs then start a marker period after the others.
+With a skew under ``AM_SPACING`` / 2 block periods (rounded down), the first
+lane to start delivers that many blocks before the last lane starts exactly
+when the lanes started on different periods, so such a start returns to wait
+and a start on one period stays. At a long marker period the first lane's
+buffer fills first, and the start returns to wait by the overflow, as above.
+The rule counts the first lane's blocks, and bunched chunks can bring that
+lane's blocks up to about 10 cycles early. The deskew therefore tolerates a
+skew that the buffers hold and that, with 10 cycles added, is under
+``AM_SPACING`` / 2 block periods. A larger skew cannot be told from a smaller
+one the other way round, so it can keep the deskew from aligning or align the
+lanes a marker period apart. Clause 80's 180 ns with late completion and
+bunching is 15.7 block periods at 100G and 30.5 at 40G. It is covered with
+more than one block period to spare when ``AM_SPACING`` is at least 36 at 100G
+and 66 at 40G, and the default of 16,384 leaves the buffer as the limit. A
+smaller ``AM_SPACING`` covers less skew.
+
+From the marker lock of the last lane, with the skew within those limits and
+the lanes delivered at the line rate, the deskew returns to wait at most once
+and is aligned within two and a half marker periods. Each lane starts at its
+next marker, and a start that split the lanes returns to wait half a period
+after its first lane started (19 blocks at 100G and 37 at 40G, when the buffer
+fills first), and starts again on one period.
+
+Write ``AM_SPACING`` while the client is disabled (``ENABLE`` = 0). A value
+written while it is enabled takes effect at once, in the marker lock and in
+the deskew's start rule, and the lanes' state is not defined until they lock
+again.
 
 Every block carries the half that was active when it entered the deskew. A
 round is tagged with the half of its latest-arriving block. Blocks arrive in
@@ -999,9 +1036,10 @@ not masked.
 
 Disabling restarts the lanes, so when ``ENABLE`` returns to 1 loss of block lock
 and loss of alignment read 1 from W+2 until the lanes lock and align again. On
-a clean signal that takes at most 2 x ``AM_SPACING`` + 64 blocks a lane and the
-deskew start: up to 0.42 ms at 100G with the default spacing of 16,384 blocks,
-and 0.21 ms at 40G. ``ALARMS``, ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show
+a clean signal that takes at most 2 x ``AM_SPACING`` + 64 blocks a lane for
+the locks and two and a half marker periods for the deskew (section Deskew):
+up to 0.95 ms at 100G with the default spacing of 16,384 blocks, and 0.48 ms
+at 40G. ``ALARMS``, ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show
 loss of alignment for that time. Mask the client in
 ``ALARM_MASK`` until it aligns if the summary must stay clear. The change of
 ``ENABLE`` itself never makes an alarm 1 that the live conditions do not

@@ -346,38 +346,57 @@ pairs, so that both nets rise from M7 to M9 with little run along M8. The
 mirrored column has the nets the other way round, and the two columns' M9
 straps are therefore offset. Run ir-1 gives the cause and the figures.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the deskew's start state, so that the lanes always start
+on markers of one marker period (interface specification, section Deskew).
+The rule needs a count of the first lane's blocks, the lane's number and two
+flags, 23 registers in all, and a compare against half of ``AM_SPACING``.
+New registers take scan, clock tree and placement, so both levels are laid
+out again from ``rtl/``, which holds release 1.1's sources with this change.
+The release is held to the limits of both levels, flat timing in both modes
+at SS and FF and the tap and alarm latency check, as release 1.0 was.
+
 Release 1.1 as an ECO
 ---------------------
 
-Release 1.1 carries one change request, disabled-client-alarms: a client that
+Release 1.1 carried one change request, disabled-client-alarms: a client that
 software takes out of service (``CTRL.ENABLE`` = 0) reads clear, so the
 slice's three alarm flops take 000 while the enable is 0 (interface
-specification, section Alarms). It is made as an ECO on the routed release
-1.0 layouts, which stay the frozen design.
+specification, section Alarms). It was made as an ECO on the routed release
+1.0 layouts, and release 1.1.1 signed it off against its netlist of record.
+Release 1.2 holds the change in ``rtl/`` and no longer uses the ECO. Its
+patches and scripts stay in the tree, and they run at commit 1f911a3, the
+release commit of release 1.1.1, which this section describes.
 
 Form
 ~~~~
 
-- ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold release 1.0's sources
-  and the tests that release passes, so that make rebuilds the release 1.0
-  layouts in ``build/flow`` from them. Two rebuilds give the release's DEF
-  digests, which ``make check-base`` checks.
+- ``rtl/``, ``model/``, ``tb/`` and ``tests/`` held release 1.0's sources
+  and the tests that release passes, so that make rebuilt the release 1.0
+  layouts in ``build/flow`` from them. Two rebuilds gave the release's DEF
+  digests (``flow/release/release-1.0.md5``), which ``make check-base``
+  checked.
 - ``eco/`` holds the change under its request's name: an RTL patch, and a
   patch of the model, the bench and the review runs (the alarm model, the
   ``alarm_disable`` run and its two planted faults). Each opens with a line
   that names the change request.
-- ``make ECO=eco-1 ...`` applies both patches to a copy of the sources in
-  ``build/eco-1/src`` and works on that copy: synthesis, the ECO stage on the
-  routed release 1.0 slice (``flow/func_eco.tcl``, with the patch that
-  ``flow/eco_patch.py`` draws from the copy's synthesis), the top kept and
-  timed on the new slice views (``flow/top_relink.tcl``), the finish stages,
-  views and checks, all under ``build/eco-1``.
-- ``signoff/eco-1`` holds the release 1.1 configurations. Each includes its
-  level's limits. The slice's names the ECO's netlist of record (below) as
-  its synthesized netlist, compares the ECO layout with the routed release
-  1.0 slice (``[frozen]``) and carries the change's own targets below. The top's reads the ECO slice's views and whole-run report, and has
-  no ``[frozen]`` table, since its layout does not change; ``make
-  check-top-kept`` checks that its DEF is release 1.0's.
+- ``make ECO=eco-1 ...`` applied both patches to a copy of the sources in
+  ``build/eco-1/src`` (``scripts/eco_sources.sh``) and worked on that copy:
+  synthesis, the ECO stage on the routed release 1.0 slice
+  (``flow/func_eco.tcl``, with the patch that ``flow/eco_patch.py`` draws
+  from the copy's synthesis), the top kept and timed on the new slice views
+  (``flow/top_relink.tcl``), the finish stages, views and checks, all under
+  ``build/eco-1``.
+- ``signoff/eco-1`` holds the release 1.1 configurations, with their design
+  descriptions in ``designs/eco-1``. Each includes its level's limits. The
+  slice's names the ECO's netlist of record (below) as its synthesized
+  netlist, compares the ECO layout with the routed release 1.0 slice
+  (``[frozen]``) and carries the change's own targets below. The top's reads
+  the ECO slice's views and whole-run report, and has no ``[frozen]`` table,
+  since its layout did not change; ``make check-top-kept`` checked that its
+  DEF is release 1.0's.
 
 Netlist of record
 ~~~~~~~~~~~~~~~~~
@@ -385,8 +404,8 @@ Netlist of record
 The ECO layout is not built from a synthesis of the patched sources: it is
 release 1.0's routed slice, built from release 1.0's synthesized netlist,
 with the ECO's patch. The netlist of record of an ECO is therefore the
-frozen synthesis with the ECO's patch, and this holds for every later ECO
-too. ``make eco-netlist-slice ECO=eco-1`` writes it to
+synthesis that the routed layout was built from, with the ECO's patch.
+``make eco-netlist-slice ECO=eco-1`` writes it to
 ``build/eco-1/synth/pmon_slice/eco.v`` with ``flow/eco_netlist.py``, from
 the same patch that the ECO stage applies to the layout:
 

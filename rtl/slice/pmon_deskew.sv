@@ -7,6 +7,7 @@ module pmon_deskew
   input  logic             rst_n,
   input  logic             restart,
   input  logic             mode_40g,
+  input  logic [15:0]      am_spacing,
   input  logic             scan_en,
   input  logic [1:0]       in_valid,
   input  logic [1:0][4:0]  in_pcs_lane,
@@ -268,6 +269,47 @@ module pmon_deskew
     end
   end
 
+  // Keep the lanes on markers of one period. Each lane starts at its first
+  // marker in the start state, and the lanes that passed their marker of a
+  // period just before the state began start a whole marker period after the
+  // others. Count the blocks of the first lane to start: while some lane has
+  // not started, half a marker period of them means that the lanes cannot be
+  // on markers of one period, and the deskew returns to wait. This holds for
+  // any skew under half a marker period.
+  logic first_seen;
+  logic [4:0] first_lane;
+  logic [15:0] first_blocks;
+  logic [1:0] first_hit;
+  logic first_late;
+  logic period_missed;
+
+  for (genvar s = 0; s < 2; s++) begin : g_first
+    assign first_hit[s] = first_seen && slot_block[s] && (arrival_lane[s] == first_lane);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      first_seen <= 1'b0;
+      first_blocks <= '0;
+      first_late <= 1'b0;
+    end
+    else if (state == STATE_START) begin
+      if (!first_seen && (|slot_start)) begin
+        first_seen <= 1'b1;
+      end
+      first_blocks <= first_blocks + 16'(first_hit[0]) + 16'(first_hit[1]);
+      first_late <= first_seen && (first_blocks >= {1'b0, am_spacing[15:1]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!first_seen) begin
+      first_lane <= slot_start[0] ? arrival_lane[0] : arrival_lane[1];
+    end
+  end
+
+  assign period_missed = (state == STATE_START) && first_late;
+
   // follow the deskew state
   logic all_started;
   logic leave;
@@ -276,7 +318,7 @@ module pmon_deskew
   logic restart_pending;
 
   assign all_started = &(started | ~lane_used);
-  assign leave = arrival_lost || !arrival_ready || buffer_overflow || queue_overflow;
+  assign leave = arrival_lost || !arrival_ready || buffer_overflow || queue_overflow || period_missed;
   assign to_wait = restart || (active && leave);
   assign kill = to_wait || !active;
 

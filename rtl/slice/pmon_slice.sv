@@ -185,6 +185,7 @@ module pmon_slice
     .rst_n          (rst_n),
     .restart        (restart),
     .mode_40g       (mode_40g),
+    .am_spacing     (am_spacing),
     .scan_en        (scan_en),
     .in_valid       (align_valid),
     .in_pcs_lane    (align_pcs_lane),

@@ -6,8 +6,9 @@ module pmon_deskew_tb;
   parameter int DEPTH_100G = 18;
   parameter int DEPTH_40G = 36;
   localparam int MAX_ROUNDS = 8192;
-  // marker period in blocks, shortened from 16384 to keep realignment quick
-  localparam int SPACING = 64;
+  // marker period in blocks, shortened from 16384 to keep realignment quick;
+  // a case whose skew needs a longer period sets its own
+  int spacing = 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -36,6 +37,7 @@ module pmon_deskew_tb;
     .rst_n          (rst_n),
     .restart        (restart),
     .mode_40g       (mode_40g),
+    .am_spacing     (16'(spacing)),
     .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_pcs_lane    (in_pcs_lane),
@@ -64,7 +66,7 @@ module pmon_deskew_tb;
   endfunction
 
   function automatic int data_index(input int block);
-    return block - block / SPACING - 1;
+    return block - block / spacing - 1;
   endfunction
 
   function automatic logic [1:0] header_of(input int lane, input int index);
@@ -89,17 +91,27 @@ module pmon_deskew_tb;
   int arrival_cycle [LANES][MAX_ROUNDS];
   bit arrival_half [LANES][MAX_ROUNDS];
 
+  // marker cycles by period, and blocks since the last marker
+  localparam int MARKER_PERIODS = 16;
+  longint marker_cycle [LANES][MARKER_PERIODS];
+  int lane_blocks [LANES];
+
   task automatic present(input int slot, input int lane, input int block);
     int index;
     in_pcs_lane[slot] <= 5'(lane);
-    if (block % SPACING == 0) begin
+    if (block % spacing == 0) begin
       in_marker[slot] <= 1'b1;
       in_block[slot] <= {64'hFFFF_0000_AAAA_5555 ^ 64'(lane), 2'b10};
+      lane_blocks[lane] = 0;
+      if (block / spacing < MARKER_PERIODS) begin
+        marker_cycle[lane][block / spacing] = cycle;
+      end
     end
     else begin
       index = data_index(block);
       in_marker[slot] <= 1'b0;
       in_block[slot] <= {8'(lane), 24'(index), mix(lane, index), header_of(lane, index)};
+      lane_blocks[lane]++;
       if (index < MAX_ROUNDS) begin
         arrival_cycle[lane][index] = int'(cycle);
         arrival_half[lane][index] = half;
@@ -167,6 +179,8 @@ module pmon_deskew_tb;
   bit last_half = 1'b0;
   bit restart_seen = 1'b0;
   bit half_known = 1'b0;
+  bit first_on_marker = 1'b0;
+  int return_blocks [LANES];
 
   function automatic bit round_half(input int index);
     int latest;
@@ -195,6 +209,7 @@ module pmon_deskew_tb;
     if (rst_n) begin
       if (stream_restart && !restart_seen) begin
         restart_count++;
+        return_blocks = lane_blocks;
       end
       if (stream_restart) begin
         new_stream = 1'b1;
@@ -218,6 +233,9 @@ module pmon_deskew_tb;
             new_stream = 1'b0;
             if (expected_first >= 0 && index_got != expected_first) begin
               fail($sformatf("first round %0d, expected %0d", index_got, expected_first));
+            end
+            if (first_on_marker && index_got % (spacing - 1) != 0) begin
+              fail($sformatf("first round %0d does not follow a marker", index_got));
             end
           end
           if (lane_got != 2 * expected_pair + s || index_got != expected_round) begin
@@ -283,6 +301,10 @@ module pmon_deskew_tb;
       next_time_x10[p] = (cycle + 20 + longint'(skews[p])) * 10;
       dropped[p] = 1'b0;
       bunched[p] = 1'b0;
+      lane_blocks[p] = 0;
+      for (int k = 0; k < MARKER_PERIODS; k++) begin
+        marker_cycle[p][k] = -1;
+      end
       for (int r = 0; r < MAX_ROUNDS; r++) begin
         arrival_cycle[p][r] = 0;
       end
@@ -417,6 +439,232 @@ module pmon_deskew_tb;
     end
   endtask
 
+  // lanes that have sent their marker of a period
+  function automatic int marked(input int period);
+    int count;
+    count = 0;
+    for (int p = 0; p < lane_count; p++) begin
+      if (marker_cycle[p][period] >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // first lane to send its marker of a period after a cycle
+  function automatic int first_marker(input int period, input longint after);
+    int first;
+    first = -1;
+    for (int p = 0; p < lane_count; p++) begin
+      if (marker_cycle[p][period] > after && (first < 0 || marker_cycle[p][period] < marker_cycle[first][period])) begin
+        first = p;
+      end
+    end
+    return first;
+  endfunction
+
+  // cycles between the first and the last marker of a period
+  function automatic longint marker_spread(input int period);
+    longint earliest;
+    longint latest;
+    earliest = marker_cycle[0][period];
+    latest = earliest;
+    for (int p = 1; p < lane_count; p++) begin
+      earliest = marker_cycle[p][period] < earliest ? marker_cycle[p][period] : earliest;
+      latest = marker_cycle[p][period] > latest ? marker_cycle[p][period] : latest;
+    end
+    return latest - earliest;
+  endfunction
+
+  // Take the deskew to wait with lanes_ready low, in a mode and at a marker period, and start a
+  // fresh stream whose first round must follow a marker.
+  task automatic wait_with_stream(input bit forty, input int marker_spacing, input int skews [LANES]);
+    @(posedge clk);
+    mode_40g <= forty;
+    lanes_ready <= 1'b0;
+    restart <= 1'b1;
+    @(posedge clk);
+    restart <= 1'b0;
+    spacing = marker_spacing;
+    start_stream(forty ? 4 : LANES, forty ? 72 : 144, skews);
+    expected_first = -1;
+    first_on_marker = 1'b1;
+  endtask
+
+  // Lane early's markers lead lane late's by lead_x10 tenths of a cycle, and the other lanes'
+  // come up to spread cycles before lane late's. A split start raises lanes_ready between lane
+  // early's marker of period 1 and the others', so that lane early starts a period after them.
+  // Otherwise lanes_ready rises after every marker of period 1 and all lanes start on period 2.
+  task automatic marker_start(input string name, input bit forty, input int marker_spacing, input bit split,
+                              input int early, input int late, input int lead_x10, input int spread);
+    int skews [LANES];
+    int depth;
+    int limit;
+    int errors_before;
+    int restarts;
+    int losses;
+    int overflows;
+    int returns;
+    int first;
+    int return_at;
+    bit fills;
+    longint rise;
+
+    $display("%s: markers %0d blocks apart, lane %0d %0d.%0d cycles ahead of lane %0d, %s start", name,
+             marker_spacing, early, lead_x10 / 10, lead_x10 % 10, late, split ? "split" : "one-period");
+    errors_before = errors;
+    depth = forty ? DEPTH_40G : DEPTH_100G;
+    limit = marker_spacing * (forty ? 72 : 144) / 4;
+    fills = split && marker_spacing / 2 > depth;
+    return_at = fills ? depth + 1 : marker_spacing / 2;
+
+    // spread the markers
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = lead_x10 / 10 - 1 - (p * 7) % spread;
+    end
+    skews[early] = 0;
+    skews[late] = lead_x10 / 10;
+    wait_with_stream(forty, marker_spacing, skews);
+    next_time_x10[late] += longint'(lead_x10 % 10);
+    full_lane = -1;
+    watch_full = 1'b1;
+
+    // wait for the gap
+    while (marker_cycle[early][1] < 0) begin
+      @(posedge clk);
+    end
+    if (split) begin
+      repeat ((lead_x10 / 10 - spread) / 2) @(posedge clk);
+    end
+    else begin
+      while (marked(1) < lane_count) begin
+        @(posedge clk);
+      end
+      repeat (20) @(posedge clk);
+    end
+    if (split ? marked(1) != 1 : marker_cycle[early][2] >= 0) begin
+      fail($sformatf("%s: lanes_ready rises outside the gap between markers", name));
+    end
+
+    // raise lanes_ready
+    restarts = restart_count;
+    losses = loss_count;
+    overflows = overflow_count;
+    rise = cycle;
+    lanes_ready <= 1'b1;
+    wait_aligned(limit, name);
+    returns = restart_count - restarts;
+    $display("  lanes_ready %0d cycles after lane %0d's marker, markers of period 1 within %0d cycles, %0d returns to wait, limit %0d cycles",
+             rise - marker_cycle[early][1], early, marker_spread(1), returns, limit);
+
+    // check the return to wait
+    if (returns != (split ? 1 : 0)) begin
+      fail($sformatf("%s: %0d returns to wait, expected %0d", name, returns, split ? 1 : 0));
+    end
+    if (split && returns == 1) begin
+      first = first_marker(1, rise);
+      $display("  returned to wait after %0d blocks of lane %0d, the first to start", return_blocks[first], first);
+      if (return_blocks[first] != return_at) begin
+        fail($sformatf("%s: returned to wait after %0d blocks of lane %0d, expected %0d", name,
+                       return_blocks[first], first, return_at));
+      end
+    end
+    if ((full_lane >= 0) != fills) begin
+      fail($sformatf("%s: buffer full on lane %0d, expected %s", name, full_lane, fills ? "a full buffer" : "none"));
+    end
+
+    // read rounds across markers
+    wait_rounds(2 * marker_spacing + 20, (2 * marker_spacing + 20) * 30 + 1000);
+    watch_full = 1'b0;
+    first_on_marker = 1'b0;
+    if (!aligned) begin
+      fail($sformatf("%s: did not stay aligned", name));
+    end
+    expect_counts(name, losses, overflows);
+    if (errors > errors_before) begin
+      $display("  %0d errors in %s", errors - errors_before, name);
+    end
+  endtask
+
+  // Lose lock in start once half the lanes have started, by a lane_lost pulse or by lanes_ready
+  // falling until the markers of that period have passed. The markers spread over five block
+  // periods at a period of 16, so a start again right after the pulse splits the lanes.
+  task automatic start_loss(input string name, input bit by_ready);
+    int skews [LANES];
+    int limit;
+    int errors_before;
+    int restarts;
+    int losses;
+    int overflows;
+    int started;
+    int returns;
+
+    $display("%s", name);
+    errors_before = errors;
+    limit = 16 * 144 / 4;
+    for (int p = 0; p < LANES; p++) begin
+      skews[p] = 10 + (p * 29) % 70;
+    end
+    wait_with_stream(1'b0, 16, skews);
+
+    // start on period 2
+    while (marked(1) < lane_count) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    lanes_ready <= 1'b1;
+
+    // lose lock with half the lanes started
+    while (marked(2) < lane_count / 2) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+    started = $countones(dut.started);
+    restarts = restart_count;
+    losses = loss_count;
+    overflows = overflow_count;
+    @(posedge clk);
+    if (by_ready) begin
+      lanes_ready <= 1'b0;
+    end
+    else begin
+      lane_lost <= 1'b1;
+      @(posedge clk);
+      lane_lost <= 1'b0;
+    end
+    repeat (4) @(posedge clk);
+    $display("  %s with %0d of %0d lanes started", by_ready ? "lanes_ready fell" : "lane lost", started, lane_count);
+    if (started == 0 || started == lane_count || aligned || restart_count != restarts + 1) begin
+      fail($sformatf("%s: no return to wait from start with %0d lanes started", name, started));
+    end
+
+    // raise lanes_ready after the markers
+    if (by_ready) begin
+      while (marked(2) < lane_count) begin
+        @(posedge clk);
+      end
+      repeat (20) @(posedge clk);
+      lanes_ready <= 1'b1;
+    end
+    wait_aligned(limit, name);
+    wait_rounds(52, 2000);
+    returns = restart_count - restarts;
+    $display("  %0d returns to wait", returns);
+
+    // The lane_lost pulse restarts between the markers of period 2, so one more return follows.
+    if (returns != (by_ready ? 1 : 2)) begin
+      fail($sformatf("%s: %0d returns to wait, expected %0d", name, returns, by_ready ? 1 : 2));
+    end
+    first_on_marker = 1'b0;
+    if (!aligned) begin
+      fail($sformatf("%s: did not stay aligned", name));
+    end
+    expect_counts(name, losses, overflows);
+    if (errors > errors_before) begin
+      $display("  %0d errors in %s", errors - errors_before, name);
+    end
+  endtask
+
   // scenarios
   initial begin
     int skews [LANES];
@@ -433,7 +681,7 @@ module pmon_deskew_tb;
     rst_n <= 1'b1;
     lanes_ready <= 1'b1;
 
-    // +case=NAME runs one worst-case scenario alone
+    // +case=NAME runs one group of scenarios alone
     if (only_case == "all") begin
       // align 20 lanes with up to 180 ns of skew
       $display("100G: 20 lanes, skew up to 202 cycles, tick mid-stream");
@@ -580,9 +828,12 @@ module pmon_deskew_tb;
       end
       expect_counts("40G", 3, 1);
 
-      // Lane 2 is 240 cycles late at 40G, about 33 block periods.
-      $display("40G: 240 cycles of skew with bunched chunks");
+      // Lane 2 is 240 cycles late at 40G, about 33 block periods. The deskew
+      // holds lanes on one marker period only for skews under half a period,
+      // so this case runs with markers 128 blocks apart.
+      $display("40G: 240 cycles of skew with bunched chunks, markers 128 blocks apart");
       pulse_restart();
+      spacing = 128;
       skews[0] = 40;
       skews[1] = 0;
       skews[2] = 240;
@@ -595,6 +846,7 @@ module pmon_deskew_tb;
         fail("40G with 240 cycles of skew did not stay aligned");
       end
       expect_counts("40G 240 cycles", 3, 1);
+      spacing = 64;
 
       // two blocks every cycle, so that rounds follow back to back across both tag rows of a lane
       $display("40G: sustained two blocks a cycle");
@@ -656,6 +908,25 @@ module pmon_deskew_tb;
     if (only_case == "all" || only_case == "worst" || only_case == "worst_40g") begin
       ran = 1'b1;
       worst_skew("40G worst 180 ns", 1'b1, 72, 3, 0);
+    end
+
+    // split starts and starts on one period
+    if (only_case == "all" || only_case == "split") begin
+      ran = 1'b1;
+      marker_start("100G split start", 1'b0, 16, 1'b1, 5, 17, 576, 3);
+      marker_start("40G split start", 1'b1, 16, 1'b1, 2, 0, 288, 3);
+      marker_start("40G split start, longer period", 1'b1, 32, 1'b1, 2, 0, 288, 3);
+      marker_start("100G split start, long period", 1'b0, 256, 1'b1, 5, 17, 576, 3);
+    end
+    if (only_case == "all" || only_case == "skew_limit") begin
+      ran = 1'b1;
+      marker_start("100G largest skew, one period", 1'b0, 16, 1'b0, 11, 2, 1008, 40);
+      marker_start("100G largest skew, split", 1'b0, 16, 1'b1, 11, 2, 1008, 40);
+    end
+    if (only_case == "all" || only_case == "start_loss") begin
+      ran = 1'b1;
+      start_loss("100G: lane lost in start", 1'b0);
+      start_loss("100G: lanes_ready falls in start", 1'b1);
     end
     if (!ran) begin
       fail($sformatf("no scenario named %s", only_case));
