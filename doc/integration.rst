@@ -12,17 +12,13 @@ rows, and the logic of the top fills the regions and channels around them.
 The Escanaba-PMON interface gives the behaviour at each port and register,
 and the Escanaba-PMON plan the structure behind it.
 
-These notes hand over release 1.0 and release 1.1, which changes the slice
-by an ECO (section Changes in release 1.1), and release 1.1.1, which hands
-over the same views as release 1.1 and is signed off by the sign-off
-command on both levels (section Changes in release 1.1.1). Release 1.1 was
-not: one check of the slice stayed open as a limit of the command's prover
-against the reference netlist it was given. Each measured figure below
-names its run. The figures of release 1.0 come from the layouts that ``make
-signoff`` built from a clean checkout of commit 579857e (run record
-release-1.0); those of release 1.1 from a clean checkout of its release
-commit, 33d65a4 (run record release-1.1), and those of release 1.1.1 from a
-clean checkout of its release commit, 1f911a3 (run record release-1.1.1).
+These notes hand over release 1.2, which changes the deskew's start and is a
+new layout of both levels (section Changes in release 1.2). It keeps the
+behaviour of release 1.1 for a disabled client (section Changes in release
+1.1). Each measured figure below names its run. The figures come from the
+layouts that ``make signoff`` built from a clean checkout of the release
+commit, 28627b8 (run record release-1.2), and from flat timing of those
+layouts.
 
 Outline and pins
 ----------------
@@ -93,8 +89,8 @@ inside a slice and 1.0% in the top, because the two drops add.
 =========== ============= =================== ===========================
 Rail        slice         top                 slice and top, worst slice
 =========== ============= =================== ===========================
-VDD         1.61%         0.90% (6.28 mV)     2.51%
-VSS         1.61%         0.63% (4.44 mV)     2.24%
+VDD         1.61%         0.89% (6.25 mV)     2.50%
+VSS         1.61%         0.63% (4.42 mV)     2.24%
 limit       2.0%          1.0%                3%
 =========== ============= =================== ===========================
 
@@ -106,9 +102,9 @@ of the slice's height. Run ir-1 gives how the grid was laid out for it.
 Both analyses are static and hold the supply pins ideal (the slice's M7
 straps, the top's M9 straps), so whatever your grid drops on the way to the
 M9 pins adds to the figures above. The specification sets no share of the 3%
-for the chip's grid. On the worse rail (VDD) the block uses 2.51%, so 0.49%
-(3.4 mV) of the 3% remains for the chip's grid up to the M9 pins. The block
-draws an estimated 665 mW, a slice 81.3 mW of it with 61.2 mW in its six
+for the chip's grid. On the worse rail (VDD) the block uses 2.50%, so 0.50%
+(3.5 mV) of the 3% remains for the chip's grid up to the M9 pins. The block
+draws an estimated 662 mW, a slice 81.0 mW of it with 61.2 mW in its six
 memories, and the top's own cells 14.2 mW (release runs).
 
 Clocks
@@ -137,23 +133,23 @@ constraints rather than timing them as synchronous paths.
 ============ ====== ========================== ============================
 Clock        Corner Timing view, early to late Mean at the top's registers
 ============ ====== ========================== ============================
-``clk_core`` SS     446.8 to 537.9 ps          514.0 ps (506.4 to 541.5 ps)
-``clk_core`` TT     343.7 to 418.8 ps          not measured
-``clk_core`` FF     273.6 to 348.8 ps          295.9 ps (291.2 to 321.5 ps)
-``clk_fab``  SS     488.4 to 557.5 ps          not reported
-``clk_fab``  TT     361.5 to 436.3 ps          not reported
-``clk_fab``  FF     285.4 to 359.0 ps          not reported
+``clk_core`` SS     426.3 to 548.4 ps          490.3 ps (483.2 to 522.6 ps)
+``clk_core`` TT     326.6 to 429.8 ps          not measured
+``clk_core`` FF     261.1 to 359.9 ps          284.5 ps (277.5 to 312.7 ps)
+``clk_fab``  SS     508.6 to 560.5 ps          not reported
+``clk_fab``  TT     381.6 to 433.2 ps          not reported
+``clk_fab``  FF     301.5 to 354.1 ps          not reported
 ============ ====== ========================== ============================
 
 The timing view's figures are the clock tree path of the top's Liberty view
 at each corner, for a rising edge with a 40 ps slew at the pin and no driver
-ahead of it. The means come from flat timing run flat-13, over every eighth
+ahead of it. The means come from the release run's flat timing, over every eighth
 core register of the top (531 in all), with a ``BUFx2_ASAP7_75t_R`` driving
 the pin as the constraints assume, whereas the view starts at the pin.
 
 The port budgets count from the mean clock arrival at the top's registers.
 Balance the cluster's registers that launch the taps and capture the alarms
-to that arrival, 514.0 ps at SS and 295.9 ps at FF behind a
+to that arrival, 490.3 ps at SS and 284.5 ps at FF behind a
 ``BUFx2_ASAP7_75t_R`` at ``clk_core``. A cluster register clocked away from
 that arrival shifts its paths across the edge by the difference, which comes
 out of the budget one way and out of the hold margin the other. The mean at
@@ -161,27 +157,30 @@ TT and the mean of the fabric registers were not measured, and for the AHB
 master the fabric view's range is the nearest figure.
 
 A slice's registers follow its clock pin by the slice's insertion delay, on
-average 261.4 ps at SS, 191.9 ps at TT and 152.5 ps at FF (the slice's
+average 259.1 ps at SS, 191.3 ps at TT and 152.7 ps at FF (the slice's
 release run), and the trunk feeds each row's pins early by that much.
-Flat timing run flat-13 measured the offset of each row's registers from the
-mean of the top's registers, and a positive offset is later.
+The release run's flat timing measured the offset of each row's registers
+from the mean of the top's registers, and a positive offset is later.
 
 ===== ========== ==========
 Row   SS         FF
 ===== ========== ==========
-1     +0.3 ps    -1.1 ps
-2     -17.1 ps   +3.1 ps
-3     -29.7 ps   +8.9 ps
-4     +5.3 ps    +37.6 ps
+1     -6.2 ps    -3.3 ps
+2     -23.3 ps   +1.1 ps
+3     -28.3 ps   +12.1 ps
+4     +40.3 ps   +59.9 ps
 ===== ========== ==========
 
-The RX and TX slices of a row differ by 0.1 ps at most, and each slice stands
-within 5% of the period (44 ps). These offsets lie inside the block and are
-not yours to balance, but a new layout of the top moves them. Row 4 lands on
-time only when the tree of the top comes out deep enough. On an earlier build
-it stood 50.5 ps late at SS and 71.5 ps late at FF (flat timing run flat-11),
-and the paths across the slices' edges still met. The Escanaba-PMON plan,
-section Clocking, explains why such an offset is accepted.
+The RX and TX slices of a row differ by 0.2 ps at most. Rows 1 to 3 stand
+within 5% of the period (44 ps), and row 4 stands 59.9 ps late at FF. These
+offsets lie inside the block and are not yours to balance, but a new layout
+of the top moves them. Row 4 lands on time only when the tree of the top
+comes out deep enough, which in release 1.2 it did not: the top's registers
+arrive 24 ps earlier at SS than in release 1.1, while the trunk to row 4
+cannot be shorter. Flat timing times every path across the slices' edges
+with these offsets, and those of a row 4 slice met setup by 95.6 ps at SS
+and hold by 10.4 ps at FF. The Escanaba-PMON plan, section Clocking,
+explains why such an offset is accepted.
 
 Timing at the top's ports
 -------------------------
@@ -210,8 +209,9 @@ synchronizers.
 
 The top's release run judged its paths against these budgets at SS, TT and
 FF in both modes, with the slices as their Liberty views, and each slack item
-passed (setup +83.8 ps at SS, hold +6.3 ps at FF). Flat timing run flat-13,
-with both levels whole, met setup by 29.5 ps at SS and hold by 6.1 ps at FF.
+passed (setup +53.7 ps at SS, hold +6.1 ps at FF). The release run's flat
+timing, with both levels whole, met setup by 13.6 ps at SS and hold by
+6.1 ps at FF.
 
 The latencies through the block are fixed.
 
@@ -286,8 +286,8 @@ flops. No chain mixes clocks or ends on the first stage of a synchronizer.
 ============== ======== ============ ===========
 Chains         Flops    Clock        Polarity
 ============== ======== ============ ===========
-4s, 4s+1, 4s+2 2,999    ``clk_core`` inverted
-4s+3           2,998    ``clk_core`` direct
+4s, 4s+1, 4s+2 3,005    ``clk_core`` inverted
+4s+3           3,003    ``clk_core`` inverted
 32, 33, 34     1,415    ``clk_core`` inverted
 35             303      ``clk_fab``  inverted
 ============== ======== ============ ===========
@@ -295,8 +295,8 @@ Chains         Flops    Clock        Polarity
 The scan check (``make check-scan``) of the routed layouts traced these
 lengths and shifted patterns through each chain of the slice and of the top,
 the top's check taking each slice as a single stage. Shift timing passed in
-both release runs, and flat timing run flat-13 met hold in shift by 6.1 ps
-at FF.
+both release runs, and the release run's flat timing met hold in shift by
+6.1 ps at FF.
 
 ``scan_en`` drives the shift enable of every scan flop and the test enable of
 every clock gate, and reaches each slice through a buffer tree. ``scan_mode``
@@ -330,10 +330,10 @@ Port                              Direction Latest   Earliest
 
 ``rst_core_n`` is bounded to 889 ps with no hold check, because it reaches
 only the slice's reset synchronizer, and ``scan_en`` and ``scan_mode`` are
-held by case analysis in each mode. In flat timing run flat-13 every tap lane
-pin met its slice's budgets. The worst shares of the tap hop were 215.0 ps
-for the top (220 ps allowed), 124.9 ps for a lower slice (140 ps) and 8.8 ps
-for a channel (10 ps).
+held by case analysis in each mode. In the release run's flat timing every
+tap lane pin met its slice's budgets. The worst shares of the tap hop were
+214.0 ps for the top (220 ps allowed), 113.0 ps for a lower slice (140 ps)
+and 6.8 ps for a channel (10 ps).
 
 Hand-off views
 --------------
@@ -376,15 +376,70 @@ bus plan      in ``plan``                               The Escanaba-PMON bus pl
 Every timing figure through a memory is an estimate, because the memories
 have only a typical timing model.
 
+The release run of release 1.2 (run record release-1.2, commit 28627b8)
+wrote these ``SUMS``. The GDS and SPEF files carry the date they were
+written, so their sums differ between any two builds; with the dates left
+out, the record build and the release build wrote the same content::
+
+  c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
+  55b52ffeb3b5f1cf4040a5ecee6964d1  ./pmon_slice/pmon_slice.gds
+  481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
+  45dbaeb55f341bf304a32af18489659b  ./pmon_slice/pmon_slice.sdc
+  1599fd2bde8c9e62793d88b54f60eeeb  ./pmon_slice/pmon_slice.v
+  2d10f03ef00bec4fafc8d6b776759e88  ./pmon_slice/pmon_slice_FF.lib
+  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_FF.spef
+  cd81f5f1ee17f79a66073b24267d7c73  ./pmon_slice/pmon_slice_SS.lib
+  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_SS.spef
+  5f1b9200960028d2885c0d815a6e6d77  ./pmon_slice/pmon_slice_TT.lib
+  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_TT.spef
+  d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
+  4825755e1db46bd31a9c3674c21f59e5  ./pmon_top/pmon_top.gds
+  cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
+  81af676e1dd7e92f769a26bbdb8cd448  ./pmon_top/pmon_top.sdc
+  468aeac8b021e16bd755b9b6c49fda77  ./pmon_top/pmon_top.v
+  66666c51d97d3d727869d46165ae201b  ./pmon_top/pmon_top_FF.lib
+  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_FF.spef
+  44665f941d2a3b20df54353a820f769f  ./pmon_top/pmon_top_SS.lib
+  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_SS.spef
+  eef6fb2048a301f38b80b196601b1f7a  ./pmon_top/pmon_top_TT.lib
+  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_TT.spef
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes how the deskew starts (Escanaba-PMON interface, section
+Deskew):
+
+- The lanes always start on markers of one marker period. When the wait
+  state ends between the lanes' markers of one period, the deskew returns to
+  wait without a count once the first lane to start has delivered
+  ``AM_SPACING`` / 2 blocks, and starts again. In release 1.1 a short
+  ``AM_SPACING`` could leave the lanes aligned a period apart, with
+  ``STATUS`` and the alarms healthy and every count after the deskew wrong.
+- The marker period now bounds the skew as well as the buffers do: the
+  deskew tolerates a skew that, with about 10 cycles of bunched chunks
+  added, is under ``AM_SPACING`` / 2 block periods. The default of 16,384
+  leaves the buffers as the limit. If you shorten ``AM_SPACING``, keep it at
+  36 or more at 100G and 66 or more at 40G to cover Clause 80's 180 ns, and
+  write it while the client is disabled.
+- The deskew aligns within two and a half marker periods of the last lane's
+  marker lock.
+
+The rule adds 23 registers to each slice, so both levels were laid out again
+from the release 1.1 RTL with this change. Outline, pins and power
+grid are those of release 1.1: the LEF of each level, the slice budgets and
+the bus plan are identical to release 1.1.1's, byte for byte, and every
+other view is new (section Hand-off views gives the sums).
+
 Changes in release 1.1
 ----------------------
 
-Release 1.1 makes one functional change: a client that software takes out of
-service (``CTRL.ENABLE`` = 0) reads clear. Its slice's three alarm bits read 0
-at ``alarm_<dir><n>`` and in ``ALARMS``, and set no ``ALARM_STICKY`` bit,
-for as long as it stays disabled. In reset the alarms still read 1. The
-Escanaba-PMON interface, section Alarms, gives the cycle behaviour, and these
-points matter to the chip:
+Release 1.1 made one functional change, which release 1.2 keeps: a client
+that software takes out of service (``CTRL.ENABLE`` = 0) reads clear. Its
+slice's three alarm bits read 0 at ``alarm_<dir><n>`` and in ``ALARMS``, and
+set no ``ALARM_STICKY`` bit, for as long as it stays disabled. In reset the
+alarms still read 1. The Escanaba-PMON interface, section Alarms, gives the
+cycle behaviour, and these points matter to the chip:
 
 - The mask acts from the second cycle after the slice executes the write,
   with no added stage, so the alarm latency is unchanged. A condition that
@@ -392,8 +447,8 @@ points matter to the chip:
   the fabric's synchronizer may or may not take; a sticky bit set so clears
   with the next write of one.
 - When a client is enabled again its lanes lock and align from scratch, so
-  loss of block lock and loss of alignment read 1 until then: up to 0.42 ms
-  at 100G and 0.21 ms at 40G with the default marker spacing. Mask the
+  loss of block lock and loss of alignment read 1 until then: up to 0.95 ms
+  at 100G and 0.48 ms at 40G with the default marker spacing. Mask the
   client in ``ALARM_MASK`` for that time if the alarm summary must stay
   clear.
 - A core reset enables every client again (section Resets).
@@ -402,122 +457,20 @@ points matter to the chip:
   next transfer sees it. The testbench measured 5 to 11 core cycles of
   margin for this across the phases of the two clocks.
 
-The change was made as an ECO on the routed release 1.0 slice (record
-runs/eco-1.rst): three AO21 gates in sites that fillers held beside the
-alarm flops, two gates that drove nothing removed, and 16 nets routed
-again. No cell of release 1.0 moved, and pins, outline, placement and clock
-tree are unchanged. The routed top is release 1.0's, unchanged, and needed
-no timing ECO on the new slice views.
-
-============= ================================================ =========
-View          Release 1.1 against release 1.0                  Changed
-============= ================================================ =========
-slice layout  ``pmon_slice.gds``: the three gates, their wires  yes
-slice netlist ``pmon_slice.v``                                  yes
-slice timing  ``pmon_slice_SS.lib``, ``_TT``, ``_FF``           yes
-slice SPEF    ``pmon_slice_SS.spef``, ``_TT``, ``_FF``          yes
-slice SDC     ``pmon_slice.sdc``: the register that each       yes
-              budget is tied to is another one at the same
-              mean arrival
-slice LEF     ``pmon_slice.lef``                                no
-top layout    ``pmon_top.gds``: the new slice merged in         yes
-top timing    ``pmon_top_SS.lib``, ``_TT``, ``_FF``: the paths  yes
-              through the slices
-top SPEF      ``pmon_top_SS.spef``, ``_TT``, ``_FF``; the date   no
-              line alone differs
-top views     ``pmon_top.lef``, ``pmon_top.v``,                no
-              ``pmon_top.sdc``
-slice budgets ``pmon_slice_budgets.sdc``, bus plan              no
-============= ================================================ =========
-
-``SUMS`` in the hand-off folder gives the checksum of each file. The release
-run of release 1.1 (run record release-1.1, commit 33d65a4) wrote these::
-
-  c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
-  df3138f59009699abdebeb5a163fc658  ./pmon_slice/pmon_slice.gds
-  481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
-  09aa4031e9a401ed7c4077836b8cb2f7  ./pmon_slice/pmon_slice.sdc
-  11b50d05fdb0bd49b7ed1474388c1717  ./pmon_slice/pmon_slice.v
-  b9acb63ea016f316d4800639ab9bc77a  ./pmon_slice/pmon_slice_FF.lib
-  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_FF.spef
-  fd6c67f7c0541db5bc7555504073b31f  ./pmon_slice/pmon_slice_SS.lib
-  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_SS.spef
-  8109373b196d2abe4b9f0fa3d7a233b7  ./pmon_slice/pmon_slice_TT.lib
-  ebea7e208544c21989354469b5856a5a  ./pmon_slice/pmon_slice_TT.spef
-  d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
-  94bbca507688f278337d7e854b90e741  ./pmon_top/pmon_top.gds
-  cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
-  adead75702794fc0d659b8efcb27de18  ./pmon_top/pmon_top.sdc
-  b50a8207afa8982d322149579499ddce  ./pmon_top/pmon_top.v
-  64bd524ff03aa63ae767778628ad9b2b  ./pmon_top/pmon_top_FF.lib
-  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_FF.spef
-  0882a2987212289cf9a970cc2abadf27  ./pmon_top/pmon_top_SS.lib
-  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_SS.spef
-  7c9b6bcdba763b6a2b758e6874059da5  ./pmon_top/pmon_top_TT.lib
-  754cca3d5096998747cbb522063de7ca  ./pmon_top/pmon_top_TT.spef
-
-The GDS and SPEF files carry the date they were written, so their checksums
-differ between any two builds. The column Changed above compares content,
-the GDS files with their dates set to zero and the SPEF files without their
-date line: the release 1.1 views of that build, which have the same content
-as those of a second build of the same commit, against the release 1.0
-views that ``make handoff`` wrote from the release 1.0 layouts of that
-second build. The views marked no are identical in content; the others
-differ as the table says.
-
-Changes in release 1.1.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1.1 (commit 1f911a3) hands over the same views as release 1.1 and
-changes no layout. It changes the netlist that the sign-off command proves
-the ECO slice against: the ECO's netlist of record, release 1.0's
-synthesized slice with the ECO's patch, in place of a fresh synthesis of
-the patched sources (Escanaba-PMON plan, section Release 1.1 as an ECO).
-With it, the sign-off command says SIGNOFF PASS on both levels with
-``--release`` (run record release-1.1.1).
-
-Compared by content with the views of release 1.1's release build (the GDS
-files with their dates set to zero, the SPEF files without their date line,
-the others byte for byte), all 22 views of the release 1.1.1 release build
-are identical: ``pmon_slice.gds``, ``pmon_slice.lef``, ``pmon_slice.v``,
-``pmon_slice.sdc``, ``pmon_slice_budgets.sdc``, the slice's three Liberty and
-three SPEF files, ``pmon_top.gds``, ``pmon_top.lef``, ``pmon_top.v``,
-``pmon_top.sdc``, the top's three Liberty and three SPEF files, and the bus
-plan. The release run of release 1.1.1 (run record release-1.1.1, commit
-1f911a3) wrote these ``SUMS``; against release 1.1's above, only the two GDS
-and six SPEF checksums differ, by the date of writing::
-
-  c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
-  77136e1f55f08f61b7ceb0caa79c10f6  ./pmon_slice/pmon_slice.gds
-  481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
-  09aa4031e9a401ed7c4077836b8cb2f7  ./pmon_slice/pmon_slice.sdc
-  11b50d05fdb0bd49b7ed1474388c1717  ./pmon_slice/pmon_slice.v
-  b9acb63ea016f316d4800639ab9bc77a  ./pmon_slice/pmon_slice_FF.lib
-  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_FF.spef
-  fd6c67f7c0541db5bc7555504073b31f  ./pmon_slice/pmon_slice_SS.lib
-  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_SS.spef
-  8109373b196d2abe4b9f0fa3d7a233b7  ./pmon_slice/pmon_slice_TT.lib
-  f6fe5d158643ef7a1058e42f114fc742  ./pmon_slice/pmon_slice_TT.spef
-  d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
-  f60c726a5c1dd2f127b3e7744a2ae33d  ./pmon_top/pmon_top.gds
-  cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
-  adead75702794fc0d659b8efcb27de18  ./pmon_top/pmon_top.sdc
-  b50a8207afa8982d322149579499ddce  ./pmon_top/pmon_top.v
-  64bd524ff03aa63ae767778628ad9b2b  ./pmon_top/pmon_top_FF.lib
-  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_FF.spef
-  0882a2987212289cf9a970cc2abadf27  ./pmon_top/pmon_top_SS.lib
-  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_SS.spef
-  7c9b6bcdba763b6a2b758e6874059da5  ./pmon_top/pmon_top_TT.lib
-  116324f3c2e78e6e9cdb7b412d3c3074  ./pmon_top/pmon_top_TT.spef
+Releases 1.1 and 1.1.1 made the change as an ECO on the routed release 1.0
+layouts (run records eco-1, release-1.1 and release-1.1.1); release 1.2
+carries it in its RTL.
 
 Spare cells for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 carries no spare cells, so this change needed new cells on the
-base layers and a new mask set. The next full layout of the slice should
-carry spare cells, so that a change of this size can be made in metal alone.
-A change like this one needs two or three gates within a few microns of the
-flops that it touches: the three gates of release 1.1 stand within 1 um of
+Neither release 1.0 nor release 1.2 carries spare cells, so the change of
+release 1.1 needed new cells on the base layers and a new mask set, and
+release 1.2, laid out again for its new registers, added none. The next full
+layout of the slice should carry spare cells, so that a change of the size
+of release 1.1's can be made in metal alone.
+Such a change needs two or three gates within a few microns of the
+flops that it touches: the three gates of release 1.1 stood within 1 um of
 the alarm flops, which sit toward their pins on the slice's east edge. The
 flops that a change is most likely to touch are those of the register node
 and of the outputs, which the floorplan keeps beside their pins, so spares
@@ -540,51 +493,29 @@ end of the south-edge register rows is enough there.
 What was checked
 ----------------
 
-Release 1.0 rests on the first runs below (run record release-1.0),
-release 1.1 on the next (run record release-1.1) and release 1.1.1 on the
-last (run record release-1.1.1), each on the layouts that ``make signoff``
-built from a clean checkout of the release.
+Release 1.2 rests on the runs below (run record release-1.2), on the
+layouts that ``make signoff`` built from a clean checkout of the release
+commit.
 
 ====================================== =============== ==========================================
 Check                                  Run             Result
 ====================================== =============== ==========================================
 whole sign-off of the slice            release, slice  SIGNOFF PASS with ``--release``, 29 checks.
-                                                       Setup +10.0 ps at SS, hold +5.0 ps at FF.
+                                                       Setup +13.9 ps at SS, hold +5.0 ps at FF.
 whole sign-off of the top              release, top    SIGNOFF PASS with ``--release``, 30 checks.
-                                                       Setup +83.8 ps at SS, hold +6.3 ps at FF.
-flat timing, both modes at SS and FF   flat-13         Setup +29.5 ps at SS, hold +6.1 ps at FF,
+                                                       Setup +53.7 ps at SS, hold +6.1 ps at FF.
+flat timing, both modes at SS and FF   release, flat   Setup +13.6 ps at SS, hold +6.1 ps at FF,
                                                        no tap lane pin outside its budgets.
 scan shift through each chain          scan check      4 slice chains and 36 top chains pass
 pins, channels and chains of the top   floorplan check 30 items pass, no pin out of order
 tap and alarm latency (RTL)            tap latency     taps 3 cycles, alarms 2 cycles
                                        check
-netlists equal to the RTL              both release    proved with ``scan_en`` at 0
-                                       runs
-whole sign-off of release 1.1          release-1.1     SIGNOFF OPEN on both levels, 29 checks
-                                                       passed on each; open: the slice's equiv
-                                                       (tool row) and the top's levels, which
-                                                       follows from it. The change's own targets
-                                                       pass (plan, Release 1.1 as an ECO).
-routed 1.1 slice equal to the RTL      release-1.1     proved by the flow's equivalence checker
-                                                       (``make check-equiv-final ECO=eco-1``)
-flat timing of release 1.1             release-1.1     Setup +29.5 ps at SS, hold +6.1 ps at FF,
-                                                       no tap lane pin outside its budgets.
-tap and alarm latency of release 1.1   release-1.1     taps 3 cycles, alarms within 3 cycles
-                                                       (``make check-latency``, patched RTL)
-release 1.1 layouts                    release-1.1     the slice DEF and both GDS files as in the
-                                                       candidate build, the top DEF release
-                                                       1.0's
-whole sign-off of release 1.1.1        release-1.1.1   SIGNOFF PASS with ``--release`` on both
-                                                       levels, 30 checks each; the slice's equiv
-                                                       against the ECO's netlist of record
-routed 1.1.1 slice equal to the RTL    release-1.1.1   sign-off's rtl passes, with 44 CRC-32
-                                                       compare points on random runs; the flow's
-                                                       equivalence checker proves every register
-                                                       (``make check-equiv-final ECO=eco-1``)
-flat timing of release 1.1.1           release-1.1.1   Setup +29.5 ps at SS, hold +6.1 ps at FF,
-                                                       no tap lane pin outside its budgets.
-release 1.1.1 layouts and views        release-1.1.1   release 1.1's layouts (digests) and views
-                                                       (content)
+netlists equal to the RTL              both release    sign-off's rtl and equiv pass with
+                                       runs            ``scan_en`` at 0; the slice's rtl leaves
+                                                       43 CRC-32 compare points to random runs,
+                                                       and the flow's equivalence checker proves
+                                                       the final slice netlist in full
+                                                       (``make check-equiv-final``)
 ====================================== =============== ==========================================
 
 The following were not checked:
@@ -604,17 +535,18 @@ The following were not checked:
 Open items
 ----------
 
-- Release 1.1 was not signed off by the sign-off command: the slice's
-  equivalence check could not settle 26 CRC-32 registers between the final
-  netlist and a fresh synthesis of the ECO's sources (runs/release-1.1.rst).
-  Release 1.1.1 hands over the same views and is signed off on both levels
-  (runs/release-1.1.1.rst), with the slice proved against the ECO's netlist
-  of record; use release 1.1.1.
-
-- The top carries 2,226 hold buffers against an aim of 2,000. Most pad the
+- Row 4 of the slices stands 59.9 ps after the top's registers at FF, over
+  the 5% of the period that the plan aims at (section Clocks). Flat timing
+  met every path across the slices' edges with it.
+- The top carries 2,191 hold buffers against an aim of 2,000. Most pad the
   tap inputs to the south-edge registers, and none of them costs a budget.
-- Row 4's clock offset depends on the depth of the top's tree, so a new
-  layout of the top can move it (section Clocks).
+- The deskew tolerates a skew under half a marker period (Changes in release
+  1.2). With the default ``AM_SPACING`` that bound is far beyond the
+  buffers; with a shortened spacing below 36 at 100G or 66 at 40G it covers
+  less than Clause 80's 180 ns, and no register records the deskew's returns
+  from start to wait.
+- Neither level carries spare cells (section Spare cells for the next
+  layout).
 - The power and IR figures of the top count each slice with the power of the
   slice's own run, and each memory with the specification's 4 mW, so both
   are estimates.

@@ -71,3 +71,11 @@ release-1.1.1-top,2026-12-22,1f911a3,pmon_top,release run of release 1.1.1 (make
 release-1.1.1-flat,2026-12-22,1f911a3,pmon_top,flat timing of release 1.1.1 (make flat-timing; both modes at SS and FF),29.5,0.0,6.1,not run,not run,not run,not run
 release-1.0-rebuild-2,2026-12-22,3b2aa0d,both,release 1.0 layouts rebuilt from their commit (DEF digests of the release),not run,not run,not run,not run,not run,not run,not run
 release-1.1-rebuild,2026-12-22,33d65a4,both,release 1.1 layouts rebuilt from their commit (make check-eco-layouts ECO=eco-1: PASS),not run,not run,not run,not run,not run,not run,not run
+deskew-1-slice,2026-12-22,1bcceec (built from the same files before the commit),pmon_slice,new layout of the release 1.1 sources with the deskew start rule (sign-off --only slack,electrical),13.9,0.0,5.0,0,not run,8875,45.3
+deskew-1-top,2026-12-22,1bcceec (built from the same files before the commit),pmon_top,new layout on the new slice views (sign-off --only slack,electrical),53.7,0.0,6.1,not read,not run,2568,83.6
+deskew-1-flat,2026-12-22,1bcceec (built from the same files before the commit),pmon_top,flat timing of the new layouts (make flat-timing; both modes at SS and FF),13.6,0.0,6.1,not run,not run,not run,not run
+record-1.2-slice,2026-12-22,1bcceec,pmon_slice,whole sign-off with --record (make record; SIGNOFF PASS),13.9,0.0,5.0,0,0,8875,45.3
+record-1.2-top,2026-12-22,1bcceec,pmon_top,record runs (--only; SIGNOFF PARTIAL),53.7,0.0,6.1,not read,not run,2568,83.6
+release-1.2-slice,2026-12-23,28627b8,pmon_slice,release run of release 1.2 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),13.9,0.0,5.0,0,0,8875,45.3
+release-1.2-top,2026-12-23,28627b8,pmon_top,release run of release 1.2 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),53.7,0.0,6.1,0,0,2568,83.6
+release-1.2-flat,2026-12-23,28627b8,pmon_top,flat timing of release 1.2 (make flat-timing; both modes at SS and FF),13.6,0.0,6.1,not run,not run,not run,not run
