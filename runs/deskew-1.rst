@@ -128,7 +128,10 @@ compares each slice's interval of 12 good frames with the model (18.6 us of
 simulation). With the rule disabled in rx3 alone, in a copy of the RTL, it
 fails on slice 3 alone (14 of 34 counters wrong); with the rule disabled in
 every slice, or on the deskew of release 1.1, every slice fails (13 to 15
-counters each).
+counters each). The top's mutant draw, run again alone on the
+extended bench (``--only mutants``, run mutants-top-2), then caught
+mutant 107: 26 of 30 and 19 of 20 in control, the five other survivors as
+in release 1.1.
 
 Not run: a sweep of the skew around the bound with bunched chunks, a case at
 odd ``AM_SPACING``, a marker whose bytes are corrupted on a locked lane, and

@@ -160,7 +160,7 @@ same DEF digests.
   needs 16 frames between two grants of that counter, a wait of 75 cycles
   or more against at most 14 in the bench's runs, which no run builds and
   no proof rules out, and interval bit 14 lies 16,384 intervals away.
-  The top's draw leaves a pending update's wait flag, a BER window count, the interval number's bit 15 (65,536 ticks away), a memory write clock inverted, which a simulation without delays cannot see, and a counter's active flag under an inverted frame-parser reset, as in release 1.1, and in the release run also the new start rule disabled in slice rx3 (control mutant 107), since bench run `deskew_period` drew the case on slice 0 alone. That run now draws it on all eight slices, and fails on slice 3 alone with the rule disabled there (runs/deskew-1.rst). The slice's draw holds one mutant of the new start rule (its
+  The top's draw leaves a pending update's wait flag, a BER window count, the interval number's bit 15 (65,536 ticks away), a memory write clock inverted, which a simulation without delays cannot see, and a counter's active flag under an inverted frame-parser reset, as in release 1.1, and in the release run also the new start rule disabled in slice rx3 (control mutant 107), since bench run `deskew_period` drew the case on slice 0 alone. That run now draws it on all eight slices, fails on slice 3 alone with the rule disabled there, and the top's draw run again on it catches mutant 107, 19 of 20 in control (runs/deskew-1.rst). The slice's draw holds one mutant of the new start rule (its
   threshold compare stuck at 1), which the registers run catches.
 - The bench's twelve runs took 26.5 s of simulation in the slice's whole
   run of release 1.2 (26.1 s in the top's), against the 40 s of the
