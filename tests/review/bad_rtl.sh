@@ -90,6 +90,43 @@ assert old in text
 open(path, "w").write(text.replace(old, new))
 PY
     ;;
+  # the decoder drops the block of slot 1 in one cycle of every 64
+  drop_blocks)
+    file=$copy/slice/pmon_decoder.sv
+    python3 - "$file" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """  // Register the slot flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+"""
+new = """  logic [5:0] drop_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 6'd1;
+    end
+  end
+
+  // Register the slot flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+"""
+assert old in text
+text = text.replace(old, new)
+old = """      out_valid <= in_valid;
+"""
+new = """      out_valid <= in_valid & {drop_count != 6'd63, 1'b1};
+"""
+assert old in text
+open(path, "w").write(text.replace(old, new))
+PY
+    ;;
   *)
     echo "review: unknown case $case_name"
     exit 1 ;;
