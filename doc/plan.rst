@@ -358,6 +358,15 @@ out again from ``rtl/``, which holds release 1.1's sources with this change.
 The release is held to the limits of both levels, flat timing in both modes
 at SS and FF and the tap and alarm latency check, as release 1.0 was.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes only the testbench. Its workload run measures the
+throughput that each slice carries from the slice's own ``BLOCKS`` count
+over an interval of exactly 2,560 cycles closed by two ticks in running
+traffic, and fails on any block that the slice does not decode there. The
+RTL, constraints and layout scripts are those of release 1.2.
+
 Release 1.1 as an ECO
 ---------------------
 
