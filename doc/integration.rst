@@ -12,13 +12,14 @@ rows, and the logic of the top fills the regions and channels around them.
 The Escanaba-PMON interface gives the behaviour at each port and register,
 and the Escanaba-PMON plan the structure behind it.
 
-These notes hand over release 1.2, which changes the deskew's start and is a
-new layout of both levels (section Changes in release 1.2). It keeps the
-behaviour of release 1.1 for a disabled client (section Changes in release
-1.1). Each measured figure below names its run. The figures come from the
-layouts that ``make signoff`` built from a clean checkout of the release
-commit, 28627b8 (run record release-1.2), and from flat timing of those
-layouts.
+These notes hand over release 1.2.1. It has the RTL, layouts and views of
+release 1.2, which changes the deskew's start and is a new layout of both
+levels (section Changes in release 1.2), and a new throughput measurement in
+the testbench (section Changes in release 1.2.1). It keeps the behaviour of
+release 1.1 for a disabled client (section Changes in release 1.1). Each
+measured figure below names its run. The figures come from the layouts that
+``make signoff`` built from a clean checkout of the release commit, 793519a
+(run record release-1.2.1), and from flat timing of those layouts.
 
 Outline and pins
 ----------------
@@ -89,8 +90,8 @@ inside a slice and 1.0% in the top, because the two drops add.
 =========== ============= =================== ===========================
 Rail        slice         top                 slice and top, worst slice
 =========== ============= =================== ===========================
-VDD         1.61%         0.89% (6.25 mV)     2.50%
-VSS         1.61%         0.63% (4.42 mV)     2.24%
+VDD         1.61%         0.90% (6.31 mV)     2.51%
+VSS         1.61%         0.64% (4.46 mV)     2.25%
 limit       2.0%          1.0%                3%
 =========== ============= =================== ===========================
 
@@ -102,10 +103,10 @@ of the slice's height. Run ir-1 gives how the grid was laid out for it.
 Both analyses are static and hold the supply pins ideal (the slice's M7
 straps, the top's M9 straps), so whatever your grid drops on the way to the
 M9 pins adds to the figures above. The specification sets no share of the 3%
-for the chip's grid. On the worse rail (VDD) the block uses 2.50%, so 0.50%
-(3.5 mV) of the 3% remains for the chip's grid up to the M9 pins. The block
-draws an estimated 662 mW, a slice 81.0 mW of it with 61.2 mW in its six
-memories, and the top's own cells 14.2 mW (release runs).
+for the chip's grid. On the worse rail (VDD) the block uses 2.51%, so 0.49%
+(3.4 mV) of the 3% remains for the chip's grid up to the M9 pins. The block
+draws an estimated 669 mW, a slice 81.8 mW of it with 61.2 mW in its six
+memories, and the top's own cells 14.5 mW (release runs).
 
 Clocks
 ------
@@ -376,33 +377,47 @@ bus plan      in ``plan``                               The Escanaba-PMON bus pl
 Every timing figure through a memory is an estimate, because the memories
 have only a typical timing model.
 
-The release run of release 1.2 (run record release-1.2, commit 28627b8)
+The release run of release 1.2.1 (run record release-1.2.1, commit 793519a)
 wrote these ``SUMS``. The GDS and SPEF files carry the date they were
-written, so their sums differ between any two builds; with the dates left
-out, the record build and the release build wrote the same content::
+written, so their sums differ between any two builds. The SPEF files with
+their dates left out, and the GDS files compared shape by shape, hold the
+same content in the record build, the release build and release 1.2's
+release build, and every other file has the sum that release 1.2's release
+run wrote::
 
   c38dc8782c4bc0af5b72ee6ec919c0b1  ./plan/bus_plan.rst
-  55b52ffeb3b5f1cf4040a5ecee6964d1  ./pmon_slice/pmon_slice.gds
+  33c7df0c3dae4fa0a3fe0709786ee18a  ./pmon_slice/pmon_slice.gds
   481e9d2f399a1d650f6beab4fa4a6cbe  ./pmon_slice/pmon_slice.lef
   45dbaeb55f341bf304a32af18489659b  ./pmon_slice/pmon_slice.sdc
   1599fd2bde8c9e62793d88b54f60eeeb  ./pmon_slice/pmon_slice.v
   2d10f03ef00bec4fafc8d6b776759e88  ./pmon_slice/pmon_slice_FF.lib
-  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_FF.spef
+  3898f9e382579f70cdd2a96ea9409d3d  ./pmon_slice/pmon_slice_FF.spef
   cd81f5f1ee17f79a66073b24267d7c73  ./pmon_slice/pmon_slice_SS.lib
-  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_SS.spef
+  3898f9e382579f70cdd2a96ea9409d3d  ./pmon_slice/pmon_slice_SS.spef
   5f1b9200960028d2885c0d815a6e6d77  ./pmon_slice/pmon_slice_TT.lib
-  969f4a7e9de2ad6d8c86b10df9898e76  ./pmon_slice/pmon_slice_TT.spef
+  3898f9e382579f70cdd2a96ea9409d3d  ./pmon_slice/pmon_slice_TT.spef
   d8ad0b363ffc07d025bec3e352535f9a  ./pmon_slice/pmon_slice_budgets.sdc
-  4825755e1db46bd31a9c3674c21f59e5  ./pmon_top/pmon_top.gds
+  de16b55656ce514fa768f0f1fa9e9c5e  ./pmon_top/pmon_top.gds
   cd2eb70ae3bc5a7af334a175472c3f82  ./pmon_top/pmon_top.lef
   81af676e1dd7e92f769a26bbdb8cd448  ./pmon_top/pmon_top.sdc
   468aeac8b021e16bd755b9b6c49fda77  ./pmon_top/pmon_top.v
   66666c51d97d3d727869d46165ae201b  ./pmon_top/pmon_top_FF.lib
-  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_FF.spef
+  63d378600f9d62f957a9058d41a5361f  ./pmon_top/pmon_top_FF.spef
   44665f941d2a3b20df54353a820f769f  ./pmon_top/pmon_top_SS.lib
-  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_SS.spef
+  63d378600f9d62f957a9058d41a5361f  ./pmon_top/pmon_top_SS.spef
   eef6fb2048a301f38b80b196601b1f7a  ./pmon_top/pmon_top_TT.lib
-  2f35680d95b1c3ae70a6994b54f46e4f  ./pmon_top/pmon_top_TT.spef
+  63d378600f9d62f957a9058d41a5361f  ./pmon_top/pmon_top_TT.spef
+
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 changes nothing at the ports. Both levels' DEFs have the
+digests of release 1.2, and every view but the dated GDS and SPEF files has
+release 1.2's checksum. The testbench's workload run now measures the
+throughput that each slice carries from the slice's ``BLOCKS`` count over an
+exactly counted interval (148.48 Gb/s on every slice, two chunks a cycle at
+the testbench's 0.889 ns clock). Its frames also change the activity behind
+the power estimate, which reads 669 mW for the block rather than 662 mW.
 
 Changes in release 1.2
 ----------------------
@@ -493,7 +508,7 @@ end of the south-edge register rows is enough there.
 What was checked
 ----------------
 
-Release 1.2 rests on the runs below (run record release-1.2), on the
+Release 1.2.1 rests on the runs below (run record release-1.2.1), on the
 layouts that ``make signoff`` built from a clean checkout of the release
 commit.
 
@@ -510,6 +525,8 @@ scan shift through each chain          scan check      4 slice chains and 36 top
 pins, channels and chains of the top   floorplan check 30 items pass, no pin out of order
 tap and alarm latency (RTL)            tap latency     taps 3 cycles, alarms 2 cycles
                                        check
+slice throughput (RTL)                 both release    148.48 Gb/s on every slice, each decoding
+                                       runs, workload  all 4,960 blocks of a 2,560-cycle interval
 netlists equal to the RTL              both release    sign-off's rtl and equiv pass with
                                        runs            ``scan_en`` at 0; the slice's rtl leaves
                                                        43 CRC-32 compare points to random runs,

@@ -80,3 +80,9 @@ release-1.2-slice,2026-12-23,28627b8,pmon_slice,release run of release 1.2 (make
 release-1.2-top,2026-12-23,28627b8,pmon_top,release run of release 1.2 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),53.7,0.0,6.1,0,0,2568,83.6
 release-1.2-flat,2026-12-23,28627b8,pmon_top,flat timing of release 1.2 (make flat-timing; both modes at SS and FF),13.6,0.0,6.1,not run,not run,not run,not run
 mutants-top-2,2026-12-23,024594c,pmon_top,mutant draw of the top on the extended bench (--only mutants; 26 of 30 and 19 of 20 caught),not run,not run,not run,not run,not run,not run,not run
+throughput-1,2026-12-23,46a2bdf,pmon_top,bench workload with the throughput taken from BLOCKS (simulator runs of the real RTL and of review case drop_blocks; 148.48 and 147.55 Gb/s),not run,not run,not run,not run,not run,not run,not run
+record-1.2.1-slice,2026-12-23,46a2bdf,pmon_slice,whole sign-off with --record (make record; SIGNOFF PASS; layouts of release 1.2 kept),13.9,0.0,5.0,0,0,8875,45.3
+record-1.2.1-top,2026-12-23,46a2bdf,pmon_top,record runs (--only; SIGNOFF PARTIAL),53.7,0.0,6.1,not read,not run,2568,83.6
+release-1.2.1-slice,2026-12-23,793519a,pmon_slice,release run of release 1.2.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),13.9,0.0,5.0,0,0,8875,45.3
+release-1.2.1-top,2026-12-23,793519a,pmon_top,release run of release 1.2.1 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS),53.7,0.0,6.1,0,0,2568,83.6
+release-1.2.1-flat,2026-12-23,793519a,pmon_top,flat timing of release 1.2.1 (make flat-timing; both modes at SS and FF),13.6,0.0,6.1,not run,not run,not run,not run

@@ -13,29 +13,25 @@ fabric clock.
 
 ![Assembled block](doc/images/pmon_assembled.png)
 
-The picture is the assembled GDS of release 1.2 (runs/release-1.2.rst,
-commit 28627b8), M1 to M7, with the eight slices drawn in full (RX in the west
+The picture is the assembled GDS of release 1.2, whose layouts release
+1.2.1 rebuilt with the same DEF digests (runs/release-1.2.1.rst, commit
+793519a), M1 to M7, with the eight slices drawn in full (RX in the west
 column, TX mirrored in the east, clients 0 to 3 from south to north) and the
 tap stations along the south edge.
 
 ## Releases
 
-Release 1.2 is commit 28627b8, signed off on both levels: `make signoff
+Release 1.2.1 is commit 793519a, signed off on both levels: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit said SIGNOFF
-PASS on the slice (29 checks) and on the top (30 checks), closed
-flat timing in both modes at SS and FF and passed every own check
-(runs/release-1.2.rst). It mends the deskew's start. The lanes could start
-on markers of different marker periods, and with a short `AM_SPACING` the
-deskew then stayed aligned with one lane a period out of step, so that every
-count after it was wrong (runs/deskew-1.rst). The start state now returns
-to wait once the first lane to start has delivered half a marker period of
-blocks while a lane has not started. The interface specification, section
-Deskew, gives the rule, the skew that it tolerates (under half a marker
-period, so that an `AM_SPACING` of 36 or more at 100G and 66 or more at 40G
-covers 180 ns with a block period to spare) and the time to align. The rule adds 23 registers to the slice, so both
-levels are laid out again from `rtl/`, which holds release 1.1's sources
-with this change. The integration notes, section Changes in release 1.2,
-say what changed for the chip.
+PASS on the slice (29 checks) and on the top (30 checks), closed flat
+timing in both modes at SS and FF and passed every own check
+(runs/release-1.2.1.rst). It changes only the testbench. The workload run
+now takes the slice throughput from each slice's own `BLOCKS` count over an
+interval of exactly 2,560 cycles between two ticks in running traffic, and
+fails on any block that a slice does not decode there. Up to release 1.2
+the run counted the chunks that the testbench sent, so its figure could not
+fail (runs/throughput-1.rst). The RTL and the layouts are those of release
+1.2.
 
 Earlier releases build from their own commits:
 
@@ -49,6 +45,20 @@ Earlier releases build from their own commits:
 - Release 1.1.1, commit 1f911a3: release 1.1's layouts and views, signed
   off on both levels against the ECO's netlist of record
   (runs/release-1.1.1.rst).
+- Release 1.2, commit 28627b8, signed off on both levels
+  (runs/release-1.2.rst). It mends the deskew's start. The lanes could
+  start on markers of different marker periods, and with a short
+  `AM_SPACING` the deskew then stayed aligned with one lane a period out of
+  step, so that every count after it was wrong (runs/deskew-1.rst). The
+  start state now returns to wait once the first lane to start has
+  delivered half a marker period of blocks while a lane has not started.
+  The interface specification, section Deskew, gives the rule, the skew
+  that it tolerates (under half a marker period, so that an `AM_SPACING` of
+  36 or more at 100G and 66 or more at 40G covers 180 ns with a block
+  period to spare) and the time to align. The rule adds 23 registers to the
+  slice, so both levels were laid out again from `rtl/`, which holds
+  release 1.1's sources with this change. The integration notes, section
+  Changes in release 1.2, say what changed for the chip.
 
 The ECO of releases 1.1 and 1.1.1 is no longer part of the build. Its
 patches and scripts stay in the tree (`eco/`, `flow/eco_patch.py`,
@@ -62,10 +72,11 @@ proof, and that section says how the ECO's proofs covered it.
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 (runs/release-1.2.rst,
-commit 28627b8), which one `make signoff` built and ran from a clean
-checkout: "release 1.2, slice" and "release 1.2, top" are its two sign-off
-runs, and "flat" its flat timing. The top alone is timed with the slices'
+Figures come from the release run of release 1.2.1 (runs/release-1.2.1.rst,
+commit 793519a), which one `make signoff` built and ran from a clean
+checkout: "release 1.2.1, slice" and "release 1.2.1, top" are its two
+sign-off runs, and "flat" its flat timing. Its layouts are those of release
+1.2, rebuilt with the same DEF digests. The top alone is timed with the slices'
 Liberty views, which leave out the paths inside a slice; flat timing reads
 both levels whole. The memories have a typical-only model, so every timing
 figure that touches them is an estimate. The top's power and IR drop count
@@ -73,38 +84,38 @@ each slice with the power of its own run, so they are estimates as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +13.9 ps | release 1.2, slice |
-| hold at FF, slice | no violation | +5.0 ps | release 1.2, slice |
-| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +53.7 ps | release 1.2, top |
-| hold at FF, top | no violation | +6.1 ps | release 1.2, top |
-| scan shift | 100 MHz | passes in both runs; flat hold +6.1 ps at FF | release 1.2, both; flat |
+| core clock at SS with 5% OCV, slice | 1.125 GHz (889 ps) | setup +13.9 ps | release 1.2.1, slice |
+| hold at FF, slice | no violation | +5.0 ps | release 1.2.1, slice |
+| core and fabric clocks at SS, top | 1.125 GHz, 400 MHz | setup +53.7 ps | release 1.2.1, top |
+| hold at FF, top | no violation | +6.1 ps | release 1.2.1, top |
+| scan shift | 100 MHz | passes in both runs; flat hold +6.1 ps at FF | release 1.2.1, both; flat |
 | flat timing across both levels | closes in both modes at SS and FF | setup +13.6 ps at SS, hold +6.1 ps at FF in both modes; edges of a row 4 slice +95.6 ps setup, +10.4 ps hold | flat |
 | tap hop budgets | top 220 ps, lower slice 140 ps, channel 10 ps; tap_in 60 to 670 ps | top 214.0 ps, slice 113.0 ps, channel 6.8 ps; every lane pin within its slice's port budgets at SS and FF | flat |
 | slice clock offset | aim: within 5% of the period (44 ps) | rows 1 to 3 within 28.3 ps; row 4 at +40.3 ps at SS and +59.9 ps at FF, over the aim | flat |
 | setup uncertainty, hold uncertainty | 27 ps core, 75 ps fabric; 8 ps | in the constraints and every run | |
-| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | release 1.2, top |
-| slice utilization | 46% | 45.3% | release 1.2, slice |
-| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | release 1.2, both |
+| tap, tick, AHB and alarm budgets | 320, 480, 1,100 and 355 ps | judged by sign-off's slack check at the top | release 1.2.1, top |
+| slice utilization | 46% | 45.3% | release 1.2.1, slice |
+| die area | at most 23,680 um2 a slice, 230,240 um2 the die | 23,679 um2 (144.72 x 163.62 um), 230,239 um2 (301.32 x 764.10 um) | release 1.2.1, both |
 | channels between slices | at most 12 um | 11.88 um centre, 9.18 um between rows | floorplan check |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | release 1.2, both |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | as specified; routing, DRC and LVS pass at both levels | release 1.2.1, both |
 | SLVT cells | at most 35% | 5.4% slice, 8.5% top | floorplan checks |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.89% on VDD (6.25 mV) and 0.63% on VSS (4.42 mV); slice plus top at the worst slice 2.50% on VDD and 2.24% on VSS | release 1.2, both |
-| power | estimate | slice 81.0 mW, 61.2 mW of it in its six memories; die 661.9 mW with each slice at its own run's figure | release 1.2, both |
-| line and branch coverage | at least 90% | slice 99.30% and 98.14%; top 99.38% and 98.41% | release 1.2, both |
-| mutants caught | 85% (70% in control) | slice 28 of 30 (19 of 20); top 26 of 30 (18 of 20) | release 1.2, both |
-| slice throughput | at least 148 Gb/s | 148.55 Gb/s, slowest slice | bench `test=workload` |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice 1.61% on both rails (11.3 mV); top 0.90% on VDD (6.31 mV) and 0.64% on VSS (4.46 mV); slice plus top at the worst slice 2.51% on VDD and 2.25% on VSS | release 1.2.1, both |
+| power | estimate | slice 81.8 mW, 61.2 mW of it in its six memories; die 669.0 mW with each slice at its own run's figure | release 1.2.1, both |
+| line and branch coverage | at least 90% | slice 99.30% and 98.14%; top 99.38% and 98.41% | release 1.2.1, both |
+| mutants caught | 85% (70% in control) | slice 28 of 30 (19 of 20); top 26 of 30 (19 of 20) | release 1.2.1, both |
+| slice throughput | at least 148 Gb/s | 148.48 Gb/s on every slice (4,960 blocks in `BLOCKS` and 160 markers in 2,560 cycles), the tap's ceiling of two 66-bit chunks a cycle at the bench's 0.889 ns clock (148.50 Gb/s at 1.125 GHz) | release 1.2.1, both (bench `test=workload`) |
 | tap latency | exactly 3 cycles, all slices | 3 cycles at all eight slices | tap latency check |
 | alarm latency | at most 3 cycles | 2 cycles | tap latency check |
-| cells | 26,000 a slice, 10,000 top (estimates) | 49,841 a slice and 9,413 top, synthesized | release 1.2, both |
-| hold buffers | aim: under 1,500 a slice, 2,000 top | 49 a slice; 2,191 top, over the aim | hold-report of the release 1.2 build |
+| cells | 26,000 a slice, 10,000 top (estimates) | 49,841 a slice and 9,413 top, synthesized | release 1.2.1, both |
+| hold buffers | aim: under 1,500 a slice, 2,000 top | 49 a slice; 2,191 top, over the aim | hold-report of the release 1.2.1 build |
 | memories | 64 | 48 (two counter banks a slice) | synth-1 |
-| netlists equal to the RTL | proved | sign-off's `rtl` passes at both levels and `equiv` proves each final netlist equal to its synthesized one; the slice's `rtl` leaves 43 of 37,564 compare points, the CRC-32 register `data_part_q`, to 20,000 random cycles, and `make check-equiv-final` proves them in full, from reset with `scan_en` and `scan_mode` at 0; neither proves states that reset does not reach or the scan modes; placed slice in `make ci` | release 1.2, both; check-equiv-final |
+| netlists equal to the RTL | proved | sign-off's `rtl` passes at both levels and `equiv` proves each final netlist equal to its synthesized one; the slice's `rtl` leaves 43 of 37,564 compare points, the CRC-32 register `data_part_q`, to 20,000 random cycles, and `make check-equiv-final` proves them in full, from reset with `scan_en` and `scan_mode` at 0; neither proves states that reset does not reach or the scan modes; placed slice in `make ci` | release 1.2.1, both; check-equiv-final |
 
 The slice is about twice the planned size, so the die is 301.32 x 764.10 um
 rather than 240 x 610 um (plan, section Floorplan). The pictures are the
 routed slice and the routed top of release 1.2, made by `make images` from
-the layouts of the record build, which the release run rebuilt with the
-same DEF digests.
+the layouts of its record build, which the release runs of releases 1.2
+and 1.2.1 rebuilt with the same DEF digests.
 
 ![Routed slice](doc/images/pmon_slice.png) ![Routed top](doc/images/pmon_top.png)
 
@@ -160,14 +171,29 @@ same DEF digests.
   needs 16 frames between two grants of that counter, a wait of 75 cycles
   or more against at most 14 in the bench's runs, which no run builds and
   no proof rules out, and interval bit 14 lies 16,384 intervals away.
-  The top's draw leaves a pending update's wait flag, a BER window count, the interval number's bit 15 (65,536 ticks away), a memory write clock inverted, which a simulation without delays cannot see, and a counter's active flag under an inverted frame-parser reset, as in release 1.1, and in the release run also the new start rule disabled in slice rx3 (control mutant 107), since bench run `deskew_period` drew the case on slice 0 alone. That run now draws it on all eight slices, fails on slice 3 alone with the rule disabled there, and the top's draw run again on it catches mutant 107, 19 of 20 in control (runs/deskew-1.rst). The slice's draw holds one mutant of the new start rule (its
-  threshold compare stuck at 1), which the registers run catches.
-- The bench's twelve runs took 26.5 s of simulation in the slice's whole
-  run of release 1.2 (26.1 s in the top's), against the 40 s of the
-  design description, and under the full load of CI the bench check has
-  read up to 44.5 s, so the 40 s holds only on a machine that is not fully
+  The top's draw leaves a pending update's wait flag, a BER window count,
+  the interval number's bit 15 (65,536 ticks away), a memory write clock
+  inverted, which a simulation without delays cannot see, and a counter's
+  active flag under an inverted frame-parser reset, as in release 1.1. The
+  slice's draw holds one mutant of the deskew's start rule (its threshold
+  compare stuck at 1), which the registers run catches, and the top's
+  draw one (the rule disabled in slice rx3), which bench run
+  `deskew_period` catches since it draws its case on all eight slices
+  (runs/deskew-1.rst).
+- The bench's twelve runs took 32.2 s of simulation in the slice's whole
+  run of release 1.2.1 (30.8 s in the top's), against the 40 s of the
+  design description. The throughput interval added about 5,000 cycles to
+  the workload run. The bench check of CI on the release commit read 30.0 s
+  and 30.7 s. Under the full load of CI the shorter bench of release 1.2
+  once read 44.5 s, so the 40 s holds only on a machine that is not fully
   loaded. Twelve runs is also the most that the sign-off's bench check
   takes, so a further test must join an existing run.
+- The throughput figure shows that a slice keeps up with a full tap and no
+  more, because the tap offers at most two chunks a cycle: with every block
+  counted, it equals that ceiling. No counter counts alignment markers, so
+  the 160 markers of the interval are added from the marker spacing, and
+  only marker lock and alignment after the interval show that they were
+  taken (runs/throughput-1.rst).
 - The round-half rule relies on at most one tick in a skew window, which the
   512-cycle drain guard gives. The review runs use fixed reset phases and
   delays (design review, C1 to C4), not random ones.
@@ -203,7 +229,7 @@ the slice and then on the top with the configurations in `signoff/`, and
 then the project's own checks on the routed layouts: the final slice
 netlist against the RTL, flat timing, scan, unknown values, latency, unit
 and review runs and the floorplan checks, each with its test. From a clean
-checkout, on 15 cores, synthesis, both layouts and the hand-off views took 6 minutes in the release run of release 1.2, the slice's whole sign-off run 22, the top's 66 and the own checks 7. `SIGNOFF_LEVELS=pmon_top` runs one level.
+checkout, on 15 cores, synthesis, both layouts and the hand-off views took 6 minutes in the release run of release 1.2.1, the slice's whole sign-off run 24, the top's 64 and the own checks 7. `SIGNOFF_LEVELS=pmon_top` runs one level.
 
 ### Releases
 
@@ -262,7 +288,7 @@ Required tools:
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the bus plan and the design review |
-| `rtl/` | SystemVerilog of release 1.2: `common/` wrappers and package, `slice/`, `top/` |
+| `rtl/` | SystemVerilog of releases 1.2 and 1.2.1: `common/` wrappers and package, `slice/`, `top/` |
 | `eco/` | the change of releases 1.1 and 1.1.1 as patches on release 1.0 (change request disabled-client-alarms), which run at commit 1f911a3 |
 | `macros/` | simulation models of the two-port register files |
 | `model/`, `tb/` | reference model and the top-level testbench |
