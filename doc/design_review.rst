@@ -293,9 +293,10 @@ carries, and the run that covers it.
        outcomes accepted)
    * - C1.2
      - A healthy 100G client is enabled again. From W+2 the alarms read 011;
-       loss of lock clears after 64 blocks a lane, but alignment needs two
-       markers and the deskew start, so ``ALARMS``, ``ALARM_STICKY`` and
-       ``TOP_STATUS`` bit 2 show loss of alignment for up to 0.42 ms.
+       loss of lock clears after about 200 blocks a lane, but alignment
+       needs two markers and the deskew start, so ``ALARMS``,
+       ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show loss of alignment for
+       up to 0.95 ms at 100G (specification, section Alarms).
      - serious
      - After ``ENABLE`` returns to 1 the alarms follow the live state, as
        after a reset; holding them clear would hide a client that never
@@ -405,9 +406,10 @@ carries, and the run that covers it.
        enabled it again. No new register is added.
      - bench run ``test=alarm_disable`` (core reset with a slice disabled)
    * - R11.8
-     - The time to align after re-enable was given as 0.5 ms; the bound is
-       2 x ``AM_SPACING`` + 64 blocks a lane and the deskew start, 0.42 ms
-       at 100G.
+     - The time to align after re-enable was given as 0.5 ms, with no
+       bound in blocks. Block lock, two marker periods of marker lock and
+       two and a half marker periods of deskew bound it at 0.95 ms at 100G
+       and 0.48 ms at 40G.
      - minor
      - The specification gives the bound in blocks.
      - bench run ``test=alarm_disable`` (short ``AM_SPACING``)

@@ -263,17 +263,21 @@ enabled it again.
 A fabric reset alone resets the AHB-Lite slave and the fabric side of the
 handshake, and the core keeps counting. A transfer in its data phase when the
 reset starts is held with ``ahb_hreadyout`` low and carried out again after
-it, so a write in flight can take effect twice. A transfer offered during the
+it, so a write in flight can take effect twice. This needs ``ahb_hready`` low
+through the reset, as it is when the bus follows this slave's ready. A bus
+that is reset with the slave and drives ``ahb_hready`` high drops the
+transfer, and a write in flight may then have taken effect once. A transfer offered during the
 reset or in the first cycle after it is captured and completes once the reset
 has ended. If a request was already on a chain, the readout master first takes
 and discards its answer, which for a frozen read in the drain guard can take
 about 470 ns.
 
-While ``rst_fab_n`` is low, the bus must drive ``ahb_hready`` high for at least
-one cycle, as an AHB-Lite interconnect does with no slave selected. The data
-phase flag of the slave has no reset, so that it can capture a transfer during
-reset, and without that cycle it could hold ``ahb_hreadyout`` low from
-power-up. The Escanaba-PMON interface, section Resets of one domain, gives the
+At power-up and after scan shift, the bus must drive ``ahb_hready`` high for
+at least one cycle while ``rst_fab_n`` is low, as an AHB-Lite interconnect
+does with no slave selected. The data phase flag of the slave has no reset,
+so that it can capture a transfer during reset, and without that cycle it
+could hold ``ahb_hreadyout`` low through the reset and then carry out a
+transfer that no master issued. The Escanaba-PMON interface, section Resets of one domain, gives the
 full behaviour.
 
 Scan

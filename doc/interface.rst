@@ -223,7 +223,8 @@ and deskew start (so the lane locks again from scratch), and counts a
 ``BLOCK_LOCK_LOSSES`` event if the lane was locked. When both slots of one
 cycle carry one lane, slot 1 is discarded. A chunk whose receive lane is not
 used in the current mode (20 or more at 100G, 4 or more at 40G) is discarded
-and sets ``STICKY.TAP_LANE``.
+and sets ``STICKY.TAP_LANE``. A chunk of an unused lane sets only
+``TAP_LANE``; the spacing promises apply to used lanes.
 
 Receive path
 ------------
@@ -253,7 +254,8 @@ Block lock
 ~~~~~~~~~~
 
 Each receive lane keeps the previous chunk, a slip offset k (0 to 65) and the
-lock state of IEEE 802.3 Clause 82 (section 82.2.11). The candidate block of a
+lock state of IEEE 802.3 Clause 82 (section 82.2.11). k is 0 after reset,
+after a restart and after a spacing fault on the lane. The candidate block of a
 chunk is bits k to k+65 of the 132-bit word {current chunk, previous chunk},
 where the previous chunk takes bits 0 to 65. Bit 0 of the block is the first
 bit received, and its sync header is bits 0 and 1. Sync headers are written in
@@ -280,7 +282,9 @@ valid when it is data or control, and invalid when both bits are equal.
 
 The first chunk of a lane after a restart has an all-zero previous chunk.
 Candidate blocks of a locked lane go on to alignment with their header, valid
-or not. Candidate blocks of a lane that is not locked go no further.
+or not. Candidate blocks of a lane that is not locked go no further. The lock
+state before a block decides, so the block that completes the 64 goes no
+further and the block with the 65th invalid header goes on.
 
 Alignment
 ~~~~~~~~~
@@ -357,7 +361,7 @@ markers ``AM_SPACING`` blocks apart (16384 after reset, counting the marker):
    * - second
      - The block ``AM_SPACING`` blocks after the first is compared. A match
        for the same p gives marker lock with lane map entry p; anything else
-       returns to find.
+       returns to find, and that block does not start a new count.
    * - locked
      - Every ``AM_SPACING`` blocks the block in the marker position is
        compared with lane p's marker. A match clears the miss count; a
@@ -375,7 +379,8 @@ previous marker position was also locked, the computed parity is compared with
 the received BIP3 (payload byte 3), and the number of bits that differ (0 to 8)
 is added to counter ``BIP_ERRORS_<p>`` of the lane's PCS lane p. A missed
 marker still closes the parity period, and its byte 3 is compared as if it
-were the marker.
+were the marker. The first comparison is at the marker after the one that
+gives marker lock.
 
 Deskew
 ~~~~~~
@@ -385,7 +390,9 @@ The deskew aligns the PCS lanes on their markers and reorders them. It holds
 payload only; sync headers and half tags stay in flops. PCS lane p uses memory
 p mod 4 at 100G (words 18(p div 4) to 18(p div 4)+17) and memory p at 40G
 (words 0 to 35). Each memory has a write queue of four entries, because both
-slots can carry lanes of one memory.
+slots can carry lanes of one memory. Each memory writes one queued block a
+cycle, and its queue overflows when the blocks that reach it in a cycle do not
+fit in its four entries after that cycle's write.
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +419,13 @@ The deskew returns to wait from start or aligned when any lane loses block
 lock or marker lock, when a lane's buffer overflows (the skew is larger than
 the buffer), or when a write queue overflows. A return from aligned counts
 ``ALIGNMENT_LOSSES`` (once per loss); a return from start counts nothing. A
-queue overflow in either state sets ``STICKY.DESKEW_OVERFLOW``. With lanes
-delivered at the line rate (a lane's chunks 14.4 cycles apart on average at
-100G) and in any order, the queues never overflow; a tap that sends more than
-one chunk a cycle to one memory for several cycles can overflow them.
+queue overflow in either state sets ``STICKY.DESKEW_OVERFLOW``. Blocks not yet
+passed to the descrambler when the deskew leaves the aligned state are
+dropped, the pairs read in its last three cycles there among them, so a round
+can be cut part way. With lanes delivered at the line rate (a lane's chunks
+14.4 cycles apart on average at 100G) and in any order, the queues never
+overflow; a tap that sends more than one chunk a cycle to one memory for
+several cycles can overflow them.
 
 A lane's entry is freed only after its whole round has been read, and the read
 takes about 13 cycles, so the buffers hold 18 block periods less about 13
@@ -473,7 +483,8 @@ The descrambler is the self-synchronizing x^58 + x^39 + 1 of Clause 82 (section
 82.2.5) over the 64 payload bits of each block, in stream order, two blocks a
 cycle. Sync headers are not scrambled. Its state restarts when the deskew
 leaves the aligned state, and the first 58 descrambled bits after a restart are
-not trusted (the first block of the stream after a restart is not decoded).
+not trusted, so the first block of the stream after a restart is not decoded
+and not counted, in ``SYNC_HEADER_ERRORS`` and the BER window too.
 
 The decoder checks two blocks a cycle. Byte 0 of a control block's payload is
 its block type. A block is errored when its sync header
@@ -487,10 +498,11 @@ block adds one to ``ERRORED_BLOCKS``, each decoded block one to ``BLOCKS``.
 BER monitor. Every block with an invalid sync header adds one to
 ``SYNC_HEADER_ERRORS`` and to the window count. The window is ``BER_WINDOW``
 blocks (781250 after reset, which is 500 us at 100G and 1.25 ms at 40G as
-Clause 82 section 82.2.18 asks). High BER is set when the window count reaches
-``BER_THRESH`` (97 after reset) and cleared at the end of a window that saw
-fewer. A write that changes ``BER_WINDOW`` starts a new window of the new
-length in the next cycle; high BER keeps its value until that window ends.
+Clause 82 section 82.2.18 asks). High BER is set at any block at which the
+window count is at or above ``BER_THRESH`` (97 after reset) and cleared at the
+end of a window that saw fewer. A write that changes ``BER_WINDOW`` starts a
+new window of the new length in the next cycle; high BER keeps its value until
+that window ends.
 Each rise of high BER counts one ``HI_BER_EVENTS``. The monitor restarts,
 with high BER clear, when the deskew leaves the aligned state.
 
@@ -506,7 +518,8 @@ length L counts destination address to FCS, and saturates at 65535. A frame is
 aborted when an errored block, a control block other than a terminate, or a
 new start comes before its terminate; an aborted frame counts only as one
 ``FRAMING_ERRORS`` event. Each data or terminate block outside a frame also
-counts one ``FRAMING_ERRORS``.
+counts one ``FRAMING_ERRORS``. A frame still open when the stream restarts is
+dropped without a count.
 
 The CRC-32 of Clause 3 is checked over all L bytes, FCS included: the FCS is
 good when the remainder equals the standard residue. The destination address
@@ -818,9 +831,10 @@ Top registers and AHB
 
 The AHB-Lite slave accepts 32-bit single transfers (``ahb_hsize`` = 2) of any
 burst type; ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a SEQ transfer
-is served as a NONSEQ one, so only ``ahb_htrans[1]`` is read. Any other size, an
-unmapped address (``ahb_haddr[1:0]`` not zero, or a counter number of 128 or
-more), and a write to the counter window end with the two-cycle ERROR response.
+is served as a NONSEQ one, so only ``ahb_htrans[1]`` is read. Any other size,
+an address that the map below does not name (among them ``ahb_haddr[1:0]`` not
+zero and a counter number of 128 or more), and a write to the counter window
+end with the two-cycle ERROR response.
 Accesses to the top's own registers complete in one cycle with OKAY, and writes
 to its read-only registers are ignored. A write to a read-only slice register
 goes over the chain like any slice access and is ignored there. An access that
@@ -841,7 +855,10 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
      - ``TOP_STATUS``
      - RO
      - bit 0 core domain in reset (as seen by the fabric side); bit 1 a
-       readout is in flight; bit 2 any bit of ``ALARMS`` that ``ALARM_MASK``
+       slice access is in flight on the fabric side (0 after a fabric reset,
+       even while the core still finishes an abandoned request), which a read
+       of ``TOP_STATUS`` always returns as 0, since the slave serves one
+       transfer at a time; bit 2 any bit of ``ALARMS`` that ``ALARM_MASK``
        does not mask, from the same sample as ``ALARMS``
    * - 0x0008
      - ``ALARMS``
@@ -851,7 +868,7 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
        completed (section Alarms)
    * - 0x000C
      - ``ALARM_STICKY``
-     - RW1C
+     - RW1C, reset 0
      - bit 3s+k is set while alarm k of slice s is high; cleared by writing one
        when the alarm is low. An alarm that is high for less than one
        ``clk_fab`` cycle may or may not set it
@@ -861,11 +878,12 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
      - bit 3s+k masks alarm k of slice s from ``TOP_STATUS`` bit 2
    * - 0x0014
      - ``COUNTER_HIGH``
-     - RO
-     - high word latched by the last counter low-word read
+     - RO, reset 0
+     - high word latched by the last counter low-word read; a read that ends
+       with ERROR changes neither this register nor ``COUNTER_INTERVAL``
    * - 0x0018
      - ``COUNTER_INTERVAL``
-     - RO
+     - RO, reset 0
      - bits 15:0, interval number of the last counter read
    * - 0x2000 + 0x400 s + 4 i
      - slice s register i
@@ -878,6 +896,8 @@ needs the core holds ``ahb_hreadyout`` low until its answer returns.
        63:32 into ``COUNTER_HIGH`` and the interval into ``COUNTER_INTERVAL``;
        w = 1: returns ``COUNTER_HIGH`` without a chain access. live = 1 reads
        the active half, live = 0 the frozen half
+
+Fields not listed read 0 and ignore writes.
 
 A 64-bit counter is therefore read as the low word and then the high word, and
 both come from one read. A frozen-half read in the drain guard waits up to 512
@@ -922,16 +942,22 @@ Resets of one domain
        and discards it, and accepts no new request until then. The core
        domain keeps counting. A transfer in its data phase when the reset
        starts is held with ``ahb_hreadyout`` low and carried out again from the
-       start after the reset, so a write in flight can take effect twice.
+       start after the reset, so a write in flight can take effect twice. This
+       needs ``ahb_hready`` low through the reset, as it is when the bus
+       follows this slave's ready. A bus that is reset with the slave and
+       drives ``ahb_hready`` high drops the transfer, and a write in flight
+       may then have taken effect once.
    * - AHB transfer during a fabric reset or in the first cycle after it
      - The address phase is captured even while the slave's logic is in
        reset; the data phase holds ``ahb_hreadyout`` low until the reset has
        ended and then carries the transfer out. No transfer is completed while
-       the logic behind the port is in reset. The bus must drive
-       ``ahb_hready`` high for at least one cycle while ``rst_fab_n`` is low,
-       as an interconnect with no slave selected does, because the data phase
-       flag has no reset and could otherwise hold ``ahb_hreadyout`` low from
-       power-up.
+       the logic behind the port is in reset, apart from the second cycle of
+       an ERROR response whose first cycle came before it. At power-up and
+       after scan shift, the bus must drive ``ahb_hready`` high for at least
+       one cycle while ``rst_fab_n`` is low, as an interconnect with no slave
+       selected does, because the data phase flag has no reset and could
+       otherwise hold ``ahb_hreadyout`` low through the reset and then carry
+       out a transfer that no master issued.
    * - AHB transfer that needs the core in the first cycle after a core
        reset ends
      - ERROR until the fabric side sees the core out of reset and the
@@ -1036,10 +1062,11 @@ not masked.
 
 Disabling restarts the lanes, so when ``ENABLE`` returns to 1 loss of block lock
 and loss of alignment read 1 from W+2 until the lanes lock and align again. On
-a clean signal that takes at most 2 x ``AM_SPACING`` + 64 blocks a lane for
-the locks and two and a half marker periods for the deskew (section Deskew):
-up to 0.95 ms at 100G with the default spacing of 16,384 blocks, and 0.48 ms
-at 40G. ``ALARMS``, ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show
+a clean signal block lock takes 64 blocks a lane and up to 65 slips (about 200
+blocks on scrambled data), marker lock at most 2 x ``AM_SPACING`` blocks more
+and the deskew at most two and a half marker periods (section Deskew): up to
+0.95 ms at 100G with the default spacing of 16,384 blocks, and 0.48 ms at
+40G. ``ALARMS``, ``ALARM_STICKY`` and ``TOP_STATUS`` bit 2 show
 loss of alignment for that time. Mask the client in
 ``ALARM_MASK`` until it aligns if the summary must stay clear. The change of
 ``ENABLE`` itself never makes an alarm 1 that the live conditions do not

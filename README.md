@@ -161,9 +161,14 @@ and 1.2.1 rebuilt with the same DEF digests.
 - The AHB slave's data phase flag has no reset, so that a transfer offered
   in the first cycles after a fabric reset is kept (review case C2). A bus
   whose ready comes only from this slave could hold the flag set from
-  power-up; the specification asks the bus to drive `ahb_hready` high
-  during reset, and the four-state check (`make check-xprop`) shows no
-  control output of the slave unknown after reset when it does.
+  power-up. The specification asks the bus to drive `ahb_hready` high for a
+  cycle of the fabric reset at power-up and after scan shift, and the
+  four-state check (`make check-xprop`) shows no control output of the
+  slave unknown after reset when it does. A bus that drives it high in a
+  later fabric reset drops a transfer held across that reset.
+- `TOP_STATUS` bit 1, a slice access in flight on the fabric side, always
+  reads 0 over the AHB, since the slave serves one transfer at a time
+  (interface specification, section Top registers and AHB).
 - The slice's mutant draw catches 28 of 30 and 19 of 20 in control, with
   the same survivors as release 1.1 (runs/mutants-1.rst). Of them, the
   alignment's restart flush is equivalent at every port (argument there,
